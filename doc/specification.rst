@@ -1,0 +1,452 @@
+Hawkbit-VOQ specification
+=========================
+
+Hawkbit-VOQ is the ingress VOQ admission and flow-status engine of a
+deep-buffer chassis switch. One block serves the chip's four ingress pipes.
+Each pipe has a hardened partition, ``voq_pipe``, that admits, marks, spills or
+drops every enqueue and keeps the state of 1,024 virtual output queues (VOQs).
+The top, ``voq_engine``, places the four partitions around a central spine
+that merges their watermark events into flow-status cells for the fabric
+interface, keeps the shared DRAM-pool counters and holds the AHB-Lite
+registers. The process is ASAP7, the core clock runs at 1.0 GHz, and the block
+sustains four VOQ updates per core cycle.
+
+Ports, data formats and registers are defined in the interface document
+(Hawkbit-VOQ interface). This document defines the behaviour behind them and
+derives the sizes and margins of the implementation.
+
+Levels and units
+----------------
+
+========= ================== ======== =============================================================
+Level     Module             Count    Units
+========= ================== ======== =============================================================
+partition ``voq_pipe``       4        ``voq_arbiter``, ``voq_state`` (pipeline over eight
+                                      ``sram_128x64_1r1w``), ``voq_wred`` (with
+                                      ``sram_32x46_1r1w``), ``voq_admission``, ``voq_watermark``,
+                                      ``voq_profile_write``, configuration registers
+top       ``voq_engine``     1        ``status_merge`` (two ``sram_128x64_1r1w``), ``fs_packer``,
+                                      ``pool_counters``, ``ahb_regs``, ``cfg_bridge``
+========= ================== ======== =============================================================
+
+The memories are the kit's 1R1W register files ``fakeregfile_128x64`` and
+``fakeregfile_32x46``. Only the wrappers ``sram_128x64_1r1w`` and
+``sram_32x46_1r1w`` name them. Clock gates (``clock_gate``) and synchronizers
+(``sync_2ff``, ``reset_sync``) also stand behind wrappers.
+
+Clocks, resets and modes
+------------------------
+
+============== ======== =================================================================
+Clock          Period   Serves
+============== ======== =================================================================
+``core_clk``   1.000 ns every pipeline, the spine, flow-status cells, VOQ and status-table
+                        memories, the profile memories' read ports
+``fabric_clk`` 1.250 ns AHB-Lite, the register file, the profile memories' write ports
+============== ======== =================================================================
+
+The clocks are asynchronous. ``core_rst_n`` and ``fabric_rst_n`` are
+asynchronous, active low, and independent. Each level synchronizes each raw
+reset with its own ``reset_sync``: assertion is asynchronous, and release
+follows two rising edges of that domain's clock. All other flip-flops take a
+synchronous reset from the synchronizer output, because the kit has no scan
+flip-flop with an asynchronous reset. Every valid and ready output of both
+levels, and ``ahb_hreadyout``, is gated by the asynchronously asserted
+synchronizer output, so no transfer completes in a cycle in which that
+domain's reset is asserted. The only flip-flops outside the scan chains are the
+synchronizer stages and the AHB address-phase valid flag (see AHB-Lite).
+
+Two modes are defined. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift``, both are 1 and both clocks run at 10 ns. ``test_mode`` holds every
+clock gate open. Each level has one scan chain group per clock domain, so no
+chain crosses clocks and none needs a lockup latch.
+
+Pipe operation
+--------------
+
+A pipe accepts enqueue and dequeue descriptors into two-entry input buffers.
+The arbiter issues one operation per core cycle. When both buffers hold a
+descriptor, it alternates between them; otherwise it takes the one that waits.
+The issue order is the order of the results on the admission stream, and the
+state that each operation sees is exactly the state left by every operation
+issued before it in that pipe. The result of every operation can therefore be
+predicted from the descriptors and the results alone.
+
+VOQ state
+~~~~~~~~~
+
+Each VOQ has a 64-bit entry. The upper three bits of the VOQ id select one of
+eight state memories and the lower seven bits the row.
+
+======= ============ ==========================================================
+Bits    Field        Meaning
+======= ============ ==========================================================
+23:0    ``depth``    bytes held
+36:24   ``average``  average depth in units of 2,048 bytes
+37      ``dram``     DRAM mode: set by an enqueue admitted to DRAM, cleared when
+                     the depth becomes 0
+49:38   ``head``     head segment
+61:50   ``tail``     tail segment
+63:62   ``level``    watermark level last reported for the VOQ
+======= ============ ==========================================================
+
+After a core reset every entry is zero.
+
+Enqueue
+~~~~~~~
+
+An enqueue with length ``L`` and profile ``P`` on a VOQ with depth ``D``,
+average ``A`` and DRAM flag ``F`` is decided by these steps, in order:
+
+1. Tail drop: if ``D + L > P.tail_limit * 16384``, the packet is dropped with
+   reason 1.
+2. WRED: with the WRED average ``W`` (see below) and ``M = P.wred_min * 32``,
+   if ``W >= M`` the product ``P.slope * (W - M)`` is compared with the low
+   16 bits of the LFSR, ``R``. If the product is greater than ``R``, the packet
+   is marked when ``P.ecn`` and the descriptor's ``ect`` are both 1, and
+   dropped with reason 2 otherwise.
+3. Spill: the packet goes to DRAM if ``F`` is 1 or ``D + L > P.spill * 16384``.
+4. Pool: a packet that goes to DRAM while the pool-full bit of ``P.pool`` is 1
+   is dropped with reason 3.
+5. Otherwise it is admitted: the depth becomes ``D + L``, the DRAM flag is set
+   if the packet went to DRAM, the tail becomes the descriptor's segment, and
+   if ``D`` was 0 the head becomes it too. An admitted DRAM packet adds ``L`` to
+   pool ``P.pool``.
+
+A marked packet that is dropped in step 4 has ``mark`` 0. Whatever the
+outcome, the enqueue updates the average and steps the LFSR.
+
+Average and LFSR
+~~~~~~~~~~~~~~~~
+
+The average is updated by each enqueue, admitted or not, from the depth before
+that enqueue. With the sample ``S = D >> 11``, ``d = S - A`` as a signed number,
+the weight ``w = P.weight`` and ``u`` the low ``w`` bits of LFSR bits 31:16,
+the new average is ``A + floor((d + u) / 2^w)``. The random ``u`` makes the
+expected step exactly ``d / 2^w``, so the 13-bit average keeps moving at small
+gains, where a truncated step would stay at zero. The average never passes
+``S``. Dequeues leave the average unchanged.
+
+Each pipe has a 32-bit Galois LFSR. It is 0x0000_0001 after a core reset. Each
+enqueue uses the current value and then steps it once: the register is shifted
+right by one, and if the bit shifted out was 1 it is XORed with 0x8020_0003.
+Dequeues do not step it.
+
+The WRED test of an enqueue uses the average that every earlier operation of
+the pipe left, except for the one issued immediately before it: if that
+operation was an enqueue on the same VOQ, ``W`` is the average before that
+operation's update. Otherwise ``W = A``. The average recurrence then spans two
+operations, so the slope multiply stays outside the one-cycle loops of the
+state pipeline (see Pipe pipeline). The depth, DRAM flag and pointers are
+always exact.
+
+Dequeue
+~~~~~~~
+
+A dequeue with length ``L`` on a VOQ of depth ``D`` sets the depth to
+``D - L``, or to 0 with ``ok`` = 0 in the result if ``L > D``. When the new
+depth is 0, the DRAM flag is cleared; otherwise the head becomes the
+descriptor's ``next``. A dequeue whose descriptor has ``dram`` = 1 subtracts
+``L`` from pool ``pool``. The pool and DRAM bit come from the descriptor, which
+the buffer manager copies from the packet's enqueue result, because the VOQ's
+DRAM flag covers the whole VOQ and its profile may have moved to another pool
+since.
+
+Status code and events
+~~~~~~~~~~~~~~~~~~~~~~
+
+The status code of a VOQ is four bits: non-empty, DRAM flag, and the watermark
+level. The level is 3 if ``depth >= WM3``, else 2 if ``depth >= WM2``, else 1
+if ``depth >= WM1``, else 0. Software must keep ``WM1 <= WM2 <= WM3``, all
+above 0.
+
+An operation queues an event with the VOQ id and its new code when its
+non-empty or DRAM bit changed, or when its new level differs from the level
+stored in the entry. The entry's level field is then set to the new level. A
+watermark change therefore reaches a VOQ at its next operation, and a sweep
+(below) covers the others.
+
+The pipe's event queue holds 16 VOQs. An event for a VOQ that already waits in
+the queue replaces that entry's code, unless that entry leaves in the same
+cycle. When the queue is full, the event is not lost and issue does not stop:
+the VOQ is marked pending. The pipe keeps a pending bit for each of its 1,024
+VOQs. In a cycle in which it issues no descriptor, the arbiter issues a refresh
+of the lowest pending VOQ in the current 32-VOQ window of its scan pointer,
+clearing its pending bit. A refresh goes through the state pipeline like an
+operation without length, gives no admission result, always queues an event
+with the current code, and stores the current level. If the queue is still
+full, the VOQ is marked pending again. A write to ``WM1``, ``WM2`` or ``WM3``
+marks all 1,024 VOQs pending, which sweeps every VOQ through the new
+watermarks.
+
+The pipes therefore never stall for events. A status change is sent without
+delay while the changes of all pipes together need no more than two status-table
+rows per cycle (one per bank) on average. Beyond that rate, the changes that
+do not fit are deferred and reach the fabric as soon as the pipe has idle issue
+slots; the descriptor throughput stays at four updates per cycle.
+
+Results
+~~~~~~~
+
+Each operation writes its result into an eight-entry result queue five cycles
+after issue, and nothing after issue can stall. The arbiter keeps a credit
+count that starts at 8, is taken at issue and returned when a result leaves,
+and issues a descriptor only while a credit is left. A credit takes seven
+cycles from issue to its return, so eight entries sustain one operation per
+cycle while ``adm_ready`` stays high. Refreshes need no credit.
+
+Pipe pipeline
+~~~~~~~~~~~~~
+
+======= ================= ==========================================================================
+Stage   Name              Work
+======= ================= ==========================================================================
+e0      accept            descriptor registered into its two-entry input buffer; ``*_ready`` is a flip-flop
+e1      arbitrate         ``voq_arbiter`` picks an enqueue, a dequeue or a refresh; LFSR value taken
+e2      read              registered read address at the state memory and at the profile memory
+e3      read data         8:1 memory select; forwarding from the operations three and four ahead;
+                          profile bypass
+e4      decide            forwarding from the operations one and two ahead; tail drop, WRED, spill
+                          and pool decision (``voq_admission``, ``voq_wred``); the new depth is
+                          registered
+e5      update            average update, pointers, DRAM flag, new entry
+e6      write back        registered write to the state memory; watermark compare (``voq_watermark``);
+                          result and event queued; pool delta
+e7      output            ``adm_valid``, ``evt_valid`` and the pool delta from registered queue heads
+======= ================= ==========================================================================
+
+An operation issued in cycle ``n`` reads its entry at the clock edge that
+ends cycle ``n+1`` and writes it at the edge that ends cycle ``n+5``. An
+operation issued ``k`` cycles earlier is therefore visible through the memory
+only for ``k >= 5``. For ``k`` = 3 and 4 the read data is replaced at e3 by
+the newer entry held in the e6 and e7 registers. For ``k`` = 2 the e4 input is
+replaced by the e6 register. For ``k`` = 1 the decide stage recomputes the
+previous operation's new depth and DRAM flag from the e5 registers (its depth
+before, its length and its registered admit bit), which is the one-cycle loop
+of a 24-bit add and a two-way mux. The WRED average needs no such loop because
+of the rule above, and the average of ``k`` = 1 is taken at e5 from the e6
+register.
+
+Top operation
+-------------
+
+Status merge
+~~~~~~~~~~~~
+
+The status table holds one 64-bit row per destination: four pipes by four
+classes by a four-bit code. Destination bit 7 selects one of two memories
+(banks) and bits 6:0 the row. Each bank performs one read-modify-write per
+cycle. For each bank the merge takes the oldest waiting event, in round-robin
+order over the pipes, together with every other pipe's waiting event for the
+same destination, and applies them in one read-modify-write. Back-to-back
+updates of one row are forwarded. The table therefore absorbs two rows per
+cycle.
+
+The merged status of a destination is, for each class, the OR of the non-empty
+bits, the OR of the DRAM bits and the highest level of the four pipes. When an
+update changes it, the new merged status goes to the packer.
+
+Packer and credits
+~~~~~~~~~~~~~~~~~~
+
+The packer collects merged statuses into a cell of up to ten entries. A
+status for a destination already in the open cell replaces it. The cell is
+sent when it is full, or in the first cycle in which no further status
+arrives, provided that a credit is left. The credit count is loaded from
+``FS_CREDITS`` after a core reset. A credit returned in the cycle in which a
+cell leaves counts, so the count is then unchanged.
+
+When a status finds the cell full and no credit left, its destination is
+marked dirty instead (one bit per destination), so a blocked fabric link never
+stops the status merge or the pipes. Whenever a bank has no event to apply and
+the packer can take a status, the merge reads the row of the lowest dirty
+destination in that bank, clears its bit and sends its merged status. After a
+core reset every destination is dirty, so every destination's status is sent
+once, and the flow-status receiver, which shares ``core_rst_n``, is in step.
+
+Pools
+~~~~~
+
+Each pipe sends at most one pool delta per cycle: ``+L`` for an enqueue
+admitted to DRAM and ``-L`` for a dequeue with ``dram`` = 1. Each of the
+``POOL_COUNT`` counters adds every delta of a cycle that names it, and stays at
+0 rather than go below it. Its pool-full bit is 1 while the counter is at or
+above ``POOL_LIMIT``. The bits go to every pipe. A profile that names a pool
+of ``POOL_COUNT`` or above is never full, and its deltas count nowhere.
+
+A delta from an operation decided in core cycle ``c`` in any pipe is reflected
+in the pool-full bits that decisions use from cycle ``c+7`` on, and in none
+before. The result of an enqueue carries the bit that its decision used.
+
+Configuration
+~~~~~~~~~~~~~
+
+Registers live on ``fabric_clk``. ``cfg_bridge`` copies ``WM1`` to ``WM3``,
+``FS_CREDITS`` and the ``POOL_LIMIT`` registers into the core domain, one
+register at a time, with held data and a four-phase request and acknowledge
+handshake through two-flip-flop synchronizers. A write to one of these
+registers waits (``ahb_hreadyout`` low) while the bridge is busy with an
+earlier one. The new value is used by every decision that starts more than
+24 core cycles after the write's data phase ends, and by none that starts
+before it begins; in between a decision uses the whole old or the whole new
+value.
+
+``POOL_LEVEL`` reads go the other way: the bridge asks the core domain for a
+snapshot of the counter and the read's data phase waits until it arrives.
+
+Profile commit
+~~~~~~~~~~~~~~
+
+A profile is staged in ``PROF_LO`` and ``PROF_HI`` and committed to a row by
+``PROF_COMMIT``. The top sends a one-cycle ``prof_wen`` with the row and data
+to all four pipes, which register them in the fabric domain. Each pipe raises a
+request that crosses to the core domain. From the core cycle in which the
+request is seen, reads of that row take the held fabric register instead of
+the memory. The pipe then grants, its fabric side writes the memory, drops the
+request, and the core side drops the bypass once it sees the request fall.
+Every decision uses the whole old or the whole new profile, never a mix.
+
+A decision that starts more than 40 core cycles after the ``PROF_COMMIT`` data
+phase ends uses the new profile, and one that starts before that data phase
+uses the old one. ``STATUS`` bit 1 stays high until every pipe has finished, and
+a commit while it is high is refused with ERROR.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset, alone or with a fabric reset, clears every VOQ entry (128
+cycles, all eight memories of a pipe in parallel), the status table (128
+cycles), the event and result queues, the pending and dirty bits, the pool
+counters and the LFSRs. Any descriptor, result or event that had not completed
+its handshake is lost. ``cfg_bridge`` then sends every configuration register
+to the core domain again, and only after that do ``enq_ready`` and
+``deq_ready`` rise and ``STATUS`` bit 0 read 1. The credit count is loaded from
+``FS_CREDITS`` and every destination's status is sent once. The profile
+memories keep their contents, and a commit in progress finishes.
+
+A fabric reset alone returns the registers to their reset values, except the
+profile staging registers, which keep theirs. ``cfg_bridge`` sends the reset
+values to the core domain. The pipes keep running. A profile commit in
+progress either finishes or is cancelled as a whole: if the reset arrives
+before the memory is written, the bypass is dropped and the row keeps the old
+profile. The handshakes are four-phase and levels return to zero on either
+reset, so neither reset can be taken as a commit or a configuration write.
+
+AHB-Lite
+~~~~~~~~
+
+The address phase is captured by flip-flops without reset, and its valid flag
+is cleared asynchronously by ``fabric_rst_n``. A transfer presented in the
+first cycle after ``fabric_rst_n`` rises is therefore taken, and its data phase
+is extended with ``ahb_hreadyout`` low until the register logic leaves reset.
+A transfer whose data phase was under way when the reset fell is dropped.
+
+Latency and throughput
+----------------------
+
+An enqueue that changes its VOQ's code is sent as a flow-status cell within 15
+core cycles without contention, counted from the clock edge at which the
+enqueue handshake completes to the edge at which ``fs_valid`` is sampled high.
+The plan is 14:
+
+======================================================= ========
+Step                                                    Cycles
+======================================================= ========
+pipe stages e0 to e7                                    7
+top boundary register                                   1
+bank arbitration, registered read address               1
+read data with forwarding                               1
+merge                                                   1
+packer                                                  1
+packer's wait for a following status                    1
+output register                                         1
+Total                                                   14
+======================================================= ========
+
+Each pipe issues one operation per cycle while descriptors wait and results
+are taken, so the block performs four VOQ updates per cycle.
+
+Sizing
+------
+
+``POOL_COUNT`` in ``voq_pkg`` sets the size of the top. It is accepted from 16
+to 32 and is chosen after the first synthesis so that the top comes nearest
+18,000 cells. Both levels read it from the package, because a hardened block
+takes no parameter override.
+
+Floorplan
+---------
+
+Each partition is a rectangle of about 1.5:1 at 52% starting utilization
+(cells and macros over the core), routed on M1 to M6. Its descriptor and
+admission ports are on the bottom edge and its event, pool, configuration and
+profile ports on the top edge, facing the spine; clocks, resets and scan sit at
+the middle of the top edge. The eight state memories stand in two groups of
+four at the short edges, two columns of two, pins facing the centre, with the
+datapath between them, the arbiter and admission near the descriptor edge, the
+watermark, event and pool logic near the spine edge, and the profile memory next
+to the decide stage. Each memory has a 2 um halo and a strap-free strip along
+its pin edge.
+
+The top places pipes 0 and 1 in the south row unmirrored and pipes 2 and 3 in
+the north row mirrored about the x axis, so every descriptor edge lies on the
+nearer die edge and every event edge faces the spine. The spine runs east to
+west between the rows and reaches the west die edge, where the AHB-Lite pins
+and ``fabric_clk`` sit. Flow-status cells and ``core_clk`` use the north edge
+through the channel between pipes 2 and 3. The two status-table memories stand
+upright at the middle of the spine. Channels are at most 12 um wide. The top
+routes on M1 to M7; M8 and M9 carry power from a bump array at 50 um pitch.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition's descriptor and admission ports carry the same formats as the
+top's ``p<p>_*`` ports, to which the top connects them directly.
+
+========================================= ====== ========= ==============================================
+Port                                      Dir    Clock     Description
+========================================= ====== ========= ==============================================
+``core_clk``, ``fabric_clk``              in               clocks
+``core_rst_n``, ``fabric_rst_n``          in     async     raw resets, synchronized inside
+``scan_en``, ``test_mode``                in     static    scan controls
+``scan_in[3:0]``, ``scan_out[3:0]``       in/out shift     chains 0 to 2 on ``core_clk``, chain 3 on ``fabric_clk``
+``enq_valid``, ``enq_data[63:0]``         in     core      enqueue descriptors
+``enq_ready``                             out    core
+``deq_valid``, ``deq_data[63:0]``         in     core      dequeue descriptors
+``deq_ready``                             out    core
+``adm_valid``, ``adm_data[31:0]``         out    core      admission results
+``adm_ready``                             in     core
+``evt_valid``, ``evt_data[13:0]``         out    core      event: VOQ id in bits 13:4, code in bits 3:0
+``evt_ready``                             in     core
+``pool_valid``, ``pool_id[4:0]``          out    core      one pool delta per cycle at most
+``pool_delta[14:0]``                      out    core      signed bytes
+``pool_full[POOL_COUNT-1:0]``             in     core      pool-full bits
+``cfg_wen``, ``cfg_waddr[1:0]``           in     core      watermark write: address 0 to 2 for ``WM1`` to ``WM3``
+``cfg_wdata[23:0]``                       in     core
+``cfg_ready``                             in     core      configuration loaded; descriptors wait until it is 1
+``prof_wen``, ``prof_waddr[4:0]``         in     fabric    profile commit, one cycle
+``prof_wdata[45:0]``                      in     fabric
+``prof_busy``                             out    fabric    commit in progress in this pipe
+========================================= ====== ========= ==============================================
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Both sides of every partition boundary are registered. The descriptor and
+admission ports of a partition face the die edge, so the top adds only the
+wire from the die pin to the partition pin, taken as 50 ps:
+
+===================================== ============ ==========
+Partition ports                       Direction    Budget
+===================================== ============ ==========
+``enq_*``, ``deq_*`` valid and data   input        500 ps
+``enq_ready``, ``deq_ready``          output       500 ps
+``adm_valid``, ``adm_data``           output       450 ps
+``adm_ready``                         input        450 ps
+spine ports on ``core_clk``           both         600 ps
+spine ports on ``fabric_clk``         both         750 ps
+===================================== ============ ==========
+
+The spine budgets leave 400 ps (500 ps on ``fabric_clk``) for the partition's
+own flip-flop and wire to its pin, and the rest for the channel and the spine
+flip-flop.
