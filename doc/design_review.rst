@@ -1,0 +1,75 @@
+Hawkbit-VOQ design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements, with concrete cases worked through step by step. A second
+reading of the plan added the cases in the second table. Each row gives the
+failing case, its severity, the fix and the test or run that covers it. Runs
+are the testbench's ``+test=`` names.
+
+Plan review
+-----------
+
+== ======== ====================================================== ====================================================== ==========================================
+#  Severity Failing case                                           Fix                                                    Covered by
+== ======== ====================================================== ====================================================== ==========================================
+1  high     Four pipes cross watermarks for one destination every  Events of all pipes for one row are applied in one     ``virus`` (``updates_per_cycle``),
+            cycle: four events a cycle reach one status row, the   read-modify-write; pipe event queues coalesce per      ``incast``, ``credit``
+            table takes one update per bank per cycle, the event   VOQ; a full packer marks the destination dirty, so
+            queues fill and issue falls to about one update a      fabric backpressure never stops the pipes; the virus
+            cycle. Lost fabric credits stop every pipe the same    window is at least 5,000 cycles.
+            way.
+2  high     ``adm_ready`` low for six cycles: the result queue     The arbiter issues only with a result credit; the      ``stalls``; assertion that no queue is
+            fills while five issued operations still have to       credit loop is seven cycles, and the queue holds       written when full
+            write it, and nothing after issue can stall.           eight results.
+3  high     A profile written over AHB while a pipe reads that     The whole profile is staged and committed by a         ``profile``
+            row on the other clock: a read sees half a profile,    four-phase handshake; reads of the row take the held
+            or the choice of old or new depends on clock phase.    register until the memory is written; the window is
+                                                                   stated.
+4  medium   A watermark lowered while a VOQ stays in one range:    The entry stores the last reported level; a watermark  ``watermark``
+            old and new codes agree, so no event is sent.          write sweeps every VOQ.
+5  high     One change waits a flush time in the packer and        The packer closes a cell in the first cycle without a  ``latency_cycles`` figure of the
+            leaves after more than 15 cycles.                      further status; the budget is 14 cycles.               ``forward`` run
+6  high     A core reset alone with the fabric interface running:  The flow-status receiver shares ``core_rst_n``; after  ``core_reset``
+            the credit count is wrong and the fabric keeps stale   reset the credit count is loaded from ``FS_CREDITS``
+            levels.                                                and every destination's status is sent once.
+7  high     An AHB write in the first cycle after                  The address phase is captured without reset and its    ``ahb``, ``fabric_reset``,
+            ``fabric_rst_n`` rises is lost; a descriptor           data phase waits; every valid and ready output is      ``core_reset``
+            handshake completes while the pipe resets.             gated by the asynchronously asserted reset.
+8  medium   Shift-mode case analysis stops the timer at every      The flow's constraints leave ``scan_en`` and           sign-off timing in ``shift`` at every
+            clock gate, so shift hold is never repaired.           ``test_mode`` free; only the sign-off modes hold       corner
+                                                                   them.
+9  high     The macros alone draw 142 mW on about 0.053 mm2; an    The drop is split 0.6% to the partition and 1.8% to    IR at both levels from the ``virus``
+            equal split of the IR budget leaves the top short.     the top; several source points per bump; wide M8 and   activity; early top IR on the first
+                                                                   M9 straps.                                             floorplan
+10 medium   A 30 um spine turns the status-table macros to R90,    The macros stand upright in a spine of about 40 um.    floorplan check; sign-off ``macros``
+            whose M4 supply stripes then run parallel to the M5                                                           and ``grid`` at the top
+            straps.
+== ======== ====================================================== ====================================================== ==========================================
+
+Second reading
+--------------
+
+== ======== ====================================================== ====================================================== ==========================================
+#  Severity Failing case                                           Fix                                                    Covered by
+== ======== ====================================================== ====================================================== ==========================================
+11 high     Packet A stays on chip, packet B spills; dequeuing A   The admission result returns the DRAM bit and pool;    ``random``, ``profile`` (pool levels
+            with one DRAM flag per VOQ subtracts from the pool,    the dequeue descriptor carries them back, and only     checked over AHB)
+            and a moved profile sends the bytes to the wrong       they set the negative delta.
+            pool.
+12 high     Alternating enqueues to empty VOQs and dequeues of     Issue never waits for events: a full event queue       ``events``
+            single packets change a code at every operation: four  marks the VOQ pending, and pending VOQs are refreshed
+            events a cycle to different rows, twice what the       in idle issue slots. Under a sustained rate above two
+            table absorbs, and the pipes stall at two updates a    rows per cycle the deferred statuses wait for idle
+            cycle.                                                 slots; throughput stays at four.
+13 high     A fabric reset alone after an odd number of commits    Staging registers have no reset; the commit uses a     ``fabric_reset``
+            returns the toggle to 0, which the pipes take as a     four-phase handshake whose levels return to zero on
+            commit of row 0 from cleared registers.                either reset; an open bypass is finished or dropped
+                                                                   whole.
+14 medium   With weight 1/512 the 13-bit average never moves:      The EWMA step adds random bits below the unit before   ``random`` (model checks every average
+            each step truncates to zero, so WRED never acts.       truncation, with the LFSR as source, so its expected   through the WRED outcomes)
+                                                                   value is exact.
+15 medium   A write's address phase is captured and                The address-phase valid flag is cleared                ``fabric_reset``
+            ``fabric_rst_n`` falls in its data phase; after        asynchronously by the raw reset; a transfer captured
+            release the old write completes with new data.         after the reset ends is still taken.
+== ======== ====================================================== ====================================================== ==========================================

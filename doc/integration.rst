@@ -1,0 +1,68 @@
+Hawkbit-VOQ integration notes
+=============================
+
+This note lists what the chip must provide around the block and what it gets.
+Ports and registers are defined in the interface document (Hawkbit-VOQ
+interface).
+
+Clocks
+------
+
+``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 800 MHz, asynchronous to
+each other. Both enter at the top: ``core_clk`` on the north edge in the
+channel between pipes 2 and 3, ``fabric_clk`` on the west edge with the
+AHB-Lite pins. The block's insertion delay from each clock port to any
+flip-flop is at most 595 ps, with at most 100 ps of skew, so that the chip can
+balance it against the fabric interface and the buffer manager. In scan shift
+both clocks run at 100 MHz.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low, and may be
+asserted alone or together. Each is synchronized inside the block.
+
+The flow-status receiver must be reset by the same ``core_rst_n`` as the block.
+After a core reset the block assumes ``FS_CREDITS`` credits and sends the status
+of every destination once, so a receiver that kept its state across the reset
+would see a wrong credit count.
+
+The AHB-Lite master should leave reset no earlier than the block. A transfer
+presented in the first cycle after ``fabric_rst_n`` rises is taken and waits
+until the block's register logic leaves reset.
+
+Start-up
+--------
+
+The profile memories are not cleared by any reset. After power-up, software
+must write all 32 profiles and the pool limits before it sends traffic, and
+should wait for ``STATUS`` bit 0 before the first descriptor. The descriptor
+ready outputs stay low until then anyway.
+
+Flow status
+-----------
+
+The fabric interface returns one credit per cell that it has taken, as a
+one-cycle pulse on ``fs_credit``. It must size its cell buffer for the
+``FS_CREDITS`` value that software programs. A blocked link does not stop the
+pipes; the latest status of each affected destination is sent once credits
+return.
+
+Power
+-----
+
+VDD and VSS come from a bump array at 50 um pitch, the two rails alternating in
+a checkerboard, onto the top's M9 and M8 mesh. The static IR budget of 3% per
+rail at 1.25 times virus power is shared between the levels: 0.6% for each
+partition and 1.8% for the top, at virus power, which together give 2.4%.
+Memory power in all IR figures is an estimate (4 mW per 128x64 and 1.5 mW per
+32x46 memory at 1.0 GHz), because the kit's register files have no power data.
+
+Test
+----
+
+Scan uses ``scan_en`` and ``test_mode``, both 0 in functional mode. There are
+20 chains: four for each pipe (three on ``core_clk``, one on
+``fabric_clk``) and four for the top (three on ``core_clk``, one on
+``fabric_clk``). Chains stay within one clock domain. The reset synchronizers
+and the AHB address-phase valid flag are not scanned.
