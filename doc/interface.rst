@@ -93,20 +93,20 @@ Every accepted descriptor, enqueue or dequeue, gives exactly one result on the
 same pipe's admission stream. Results leave in issue order, which is the order
 in which the pipe applied the operations to its VOQ state.
 
-========= ============= ================================================ ====================================
-Bits      Field         Enqueue                                          Dequeue
-========= ============= ================================================ ====================================
-0         ``kind``      0                                                1
-1         ``ok``        admitted                                         1, or 0 on underflow
-2         ``dram``      admitted to DRAM                                 descriptor's ``dram``
-3         ``mark``      admitted with an ECN mark                        0
-4         ``full``      pool-full bit of the profile's pool as used      0
-9:5       ``pool``      the profile's pool                               descriptor's ``pool``
-11:10     ``reason``    0 admitted, 1 tail drop, 2 WRED drop, 3 pool full 0
-12        ``empty``     the VOQ was empty before the operation           the VOQ is empty after the operation
-24:13     ``pointer``   the VOQ's tail segment before the operation      the VOQ's head segment before it
-31:25     ``tag``       descriptor's ``tag``                             descriptor's ``tag``
-========= ============= ================================================ ====================================
+========= ============= ================================================== ====================================
+Bits      Field         Enqueue                                            Dequeue
+========= ============= ================================================== ====================================
+0         ``kind``      0                                                  1
+1         ``ok``        admitted                                           1, or 0 on underflow
+2         ``dram``      admitted to DRAM                                   descriptor's ``dram``
+3         ``mark``      admitted with an ECN mark                          0
+4         ``full``      pool-full bit of the profile's pool as used        0
+9:5       ``pool``      the profile's pool                                 descriptor's ``pool``
+11:10     ``reason``    0 admitted, 1 tail drop, 2 WRED drop, 3 pool full  0
+12        ``empty``     the VOQ was empty before the operation             the VOQ is empty after the operation
+24:13     ``pointer``   the VOQ's tail segment before the operation        the VOQ's head segment before it
+31:25     ``tag``       descriptor's ``tag``                               descriptor's ``tag``
+========= ============= ================================================== ====================================
 
 Flow-status cell
 ----------------
@@ -115,14 +115,14 @@ A cell carries one to ten destination statuses. Entry ``i`` occupies bits
 ``24*i+23`` to ``24*i``. Entries ``0`` to ``count-1`` are used, and the rest
 of the cell is zero.
 
-============ ============= ==================================================
-Bits         Field         Meaning
-============ ============= ==================================================
-24i+23:24i+16 ``dest``     destination, 0 to 255
-24i+15:24i    ``status``   merged status of the destination, four bits per class
-243:240      ``count``     number of entries, 1 to 10
-255:244      reserved      0
-============ ============= ==================================================
+============= ============= ==================================================
+Bits          Field         Meaning
+============= ============= ==================================================
+24i+23:24i+16 ``dest``      destination, 0 to 255
+24i+15:24i    ``status``    merged status of the destination, four bits per class
+243:240       ``count``     number of entries, 1 to 10
+255:244       reserved      0
+============= ============= ==================================================
 
 The status of class ``c`` sits in bits ``4c+3`` to ``4c`` of ``status``: bit 3
 is non-empty (any pipe's VOQ of that destination and class holds bytes), bit 2
@@ -134,31 +134,40 @@ cell takes one. The credit count after a core reset is ``FS_CREDITS``.
 Register map
 ------------
 
-Registers are on ``fabric_clk``. Only 32-bit transfers (``ahb_hsize`` = 2) to
+Registers are on ``fabric_clk``. The block decodes ``ahb_haddr[11:0]`` and
+occupies a 4 KB window, which ``ahb_hsel`` selects. Only 32-bit transfers (``ahb_hsize`` = 2) to
 word-aligned addresses are supported. Any other size, an unmapped address, a
 write to a read-only register, or a commit while one is in progress ends with a
 two-cycle ERROR response and changes nothing. Reads take one wait state;
 ``POOL_LEVEL`` reads take more while the snapshot crosses to the fabric clock.
+Writes take no wait state unless the configuration bridge is busy (see the
+specification, Configuration). A read of ``PROF_COMMIT`` returns 0 with OKAY.
 IDLE and BUSY transfers get a zero-wait OKAY response.
 
-=============== ======== ====== ============ ===============================================
-Offset          Name     Access Reset        Description
-=============== ======== ====== ============ ===============================================
-0x000           ``ID``         RO  0x564F_5101  block identifier and version
-0x004           ``STATUS``     RO  0            bit 0: core ready (every pipe and the top initialized and configuration loaded); bit 1: profile commit in progress
-0x010           ``WM1``        RW  0x000800     watermark 1, bytes, bits 23:0
-0x014           ``WM2``        RW  0x004000     watermark 2, bytes, bits 23:0
-0x018           ``WM3``        RW  0x040000     watermark 3, bytes, bits 23:0
-0x01C           ``FS_CREDITS`` RW  8            flow-status credits after a core reset, bits 7:0
-0x020           ``PROF_LO``    RW  0            staged profile, bits 31:0
-0x024           ``PROF_HI``    RW  0            staged profile, bits 45:32 in bits 13:0
-0x028           ``PROF_COMMIT`` WO             writes the staged profile to row ``hwdata[4:0]`` of every pipe's profile memory
-0x100 + 4i      ``POOL_LIMIT[i]`` RW 0xFFFF_FFFF DRAM pool ``i`` full threshold in bytes, for i below ``POOL_COUNT``
-0x200 + 4i      ``POOL_LEVEL[i]`` RO            DRAM pool ``i`` byte count, a snapshot taken during the read
-=============== ======== ====== ============ ===============================================
+=========== ================= ====== =========== ==================================================
+Offset      Name              Access Reset       Description
+=========== ================= ====== =========== ==================================================
+0x000       ``ID``            RO     0x564F5101  block identifier and version
+0x004       ``STATUS``        RO     0           bit 0: core ready (configuration loaded, status
+                                                 table cleared, and every pipe's descriptor ready
+                                                 seen high since the core reset); bit 1: profile
+                                                 commit in progress
+0x010       ``WM1``           RW     0x000800    watermark 1 in bytes, bits 23:0
+0x014       ``WM2``           RW     0x004000    watermark 2 in bytes, bits 23:0
+0x018       ``WM3``           RW     0x040000    watermark 3 in bytes, bits 23:0
+0x01C       ``FS_CREDITS``    RW     8           flow-status credits after a core reset, bits 7:0
+0x020       ``PROF_LO``       RW     none        staged profile, bits 31:0
+0x024       ``PROF_HI``       RW     none        staged profile bits 45:32, in bits 13:0
+0x028       ``PROF_COMMIT``   WO                 writes the staged profile to row ``hwdata[4:0]``
+                                                 of every pipe's profile memory
+0x100+4i    ``POOL_LIMIT[i]`` RW     0xFFFFFFFF  full threshold of DRAM pool ``i`` in bytes, for
+                                                 ``i`` below ``POOL_COUNT``
+0x200+4i    ``POOL_LEVEL[i]`` RO                 byte count of DRAM pool ``i``, a snapshot taken
+                                                 during the read
+=========== ================= ====== =========== ==================================================
 
-``PROF_LO`` and ``PROF_HI`` keep their value across a fabric reset, because
-the staging registers have no reset; their value after power-up is undefined.
+``PROF_LO`` and ``PROF_HI`` have no reset: they keep their value across a
+fabric reset, and their value after power-up is undefined.
 The profile memories are not initialized by any reset: write all 32 profiles
 before traffic. ``STATUS`` bit 1 is high from the ``PROF_COMMIT`` data phase
 until every pipe has written its memory.

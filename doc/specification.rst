@@ -234,11 +234,13 @@ Status merge
 ~~~~~~~~~~~~
 
 The status table holds one 64-bit row per destination: four pipes by four
-classes by a four-bit code. Destination bit 7 selects one of two memories
+classes by a four-bit code, with the code of pipe ``p`` and class ``c`` in bits
+``16p+4c+3`` to ``16p+4c``. Destination bit 7 selects one of two memories
 (banks) and bits 6:0 the row. Each bank performs one read-modify-write per
-cycle. For each bank the merge takes the oldest waiting event, in round-robin
-order over the pipes, together with every other pipe's waiting event for the
-same destination, and applies them in one read-modify-write. Back-to-back
+cycle. For each bank the merge takes the event at the head of one pipe's
+boundary buffer, choosing the pipe in round-robin order, together with every
+other pipe's head event for the same destination, and applies them in one
+read-modify-write. Back-to-back
 updates of one row are forwarded. The table therefore absorbs two rows per
 cycle.
 
@@ -251,16 +253,22 @@ Packer and credits
 
 The packer collects merged statuses into a cell of up to ten entries. A
 status for a destination already in the open cell replaces it. The cell is
-sent when it is full, or in the first cycle in which no further status
-arrives, provided that a credit is left. The credit count is loaded from
-``FS_CREDITS`` after a core reset. A credit returned in the cycle in which a
-cell leaves counts, so the count is then unchanged.
+sent when it is full, when the statuses arriving in a cycle would not fit
+(so a cell can leave with nine entries), or in the first cycle in which no
+further status arrives, provided that a credit is left. Between cells
+``fs_data`` holds the last cell, and it is zero after a core reset. The credit count is loaded from
+``FS_CREDITS`` when the configuration has been loaded after a core reset;
+credits returned before that are ignored. A credit returned in the cycle in
+which a cell leaves counts, so the count is then unchanged. The count saturates
+at 255.
 
 When a status finds the cell full and no credit left, its destination is
 marked dirty instead (one bit per destination), so a blocked fabric link never
 stops the status merge or the pipes. Whenever a bank has no event to apply and
 the packer can take a status, the merge reads the row of the lowest dirty
-destination in that bank, clears its bit and sends its merged status. After a
+destination in the current 16-row window of that bank, clears its bit and
+sends its merged status. A destination marked dirty in the cycle in which it is
+refreshed stays dirty. After a
 core reset every destination is dirty, so every destination's status is sent
 once, and the flow-status receiver, which shares ``core_rst_n``, is in step.
 
@@ -270,7 +278,7 @@ Pools
 Each pipe sends at most one pool delta per cycle: ``+L`` for an enqueue
 admitted to DRAM and ``-L`` for a dequeue with ``dram`` = 1. Each of the
 ``POOL_COUNT`` counters adds every delta of a cycle that names it, and stays at
-0 rather than go below it. Its pool-full bit is 1 while the counter is at or
+0 rather than go below it, and at 0xFFFF_FFFF rather than wrap. Its pool-full bit is 1 while the counter is at or
 above ``POOL_LIMIT``. The bits go to every pipe. A profile that names a pool
 of ``POOL_COUNT`` or above is never full, and its deltas count nowhere.
 
@@ -291,8 +299,17 @@ earlier one. The new value is used by every decision that starts more than
 before it begins; in between a decision uses the whole old or the whole new
 value.
 
+After either reset the bridge sends every register again, in the order
+``WM1`` to ``WM3``, ``FS_CREDITS``, ``POOL_LIMIT[0]`` upwards, and then a mark
+that sets the core domain's configuration-loaded flag (``cfg_ready`` of the
+pipes). This takes about 290 fabric cycles, and a write to a bridged register or
+a ``POOL_LEVEL`` read during it waits until it ends. Either reset also resets
+both sides of the handshake, so each raw reset must be held for at least two
+cycles of the slower clock.
+
 ``POOL_LEVEL`` reads go the other way: the bridge asks the core domain for a
-snapshot of the counter and the read's data phase waits until it arrives.
+snapshot of the counter, taken in the core cycle in which the request is seen,
+and the read's data phase waits until it arrives.
 
 Profile commit
 ~~~~~~~~~~~~~~
