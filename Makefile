@@ -1,0 +1,175 @@
+# Hawkbit-VOQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+BUILD ?= build
+KIT ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+# Kit views
+VTS = R L SL
+# cell_libs CORNER: the cell libraries of one corner, all thresholds
+cell_libs = $(foreach vt,$(VTS), \
+  $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+MACRO_LIBS = $(KIT)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/lib/NLDM/fakeregfile_32x46.lib
+LIBS_SS = $(call cell_libs,SS) $(MACRO_LIBS)
+LIBS_TT = $(call cell_libs,TT) $(MACRO_LIBS)
+LIBS_FF = $(call cell_libs,FF) $(MACRO_LIBS)
+TECH_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VTS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeregfile_32x46.lef
+LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export LEFS
+
+# Cells kept out of the netlist: scan and gating cells come in by script, the
+# 4x flip-flops have no scan twin, and the smallest sizes crowd the pins.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+
+# RTL
+RTL_PACKAGE = rtl/voq_pkg.sv
+RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+pipe_RTL ?= $(RTL_FILES)
+top_RTL ?= $(RTL_FILES)
+
+# Levels
+pipe_TOP = voq_pipe
+pipe_SDC = flow/pipe/voq_pipe.sdc
+pipe_KEEP = sync_2ff reset_sync
+pipe_BLACKBOXES =
+pipe_LIBS = $(LIBS_SS)
+pipe_LEFS = $(LEFS)
+pipe_VIEWS =
+top_TOP = voq_engine
+top_SDC = flow/top/voq_engine.sdc
+top_KEEP = sync_2ff reset_sync
+top_BLACKBOXES = voq_pipe
+top_LIBS = $(LIBS_SS) $(BUILD)/pipe/views/voq_pipe_SS.lib
+top_LEFS = $(LEFS) $(BUILD)/pipe/views/voq_pipe.lef
+top_VIEWS = $(BUILD)/pipe/views/voq_pipe_SS.lib $(BUILD)/pipe/views/voq_pipe.lef
+
+STAGES = floorplan power scan_swap global_place scan_stitch detail_place
+floorplan_NUMBER = 2
+power_NUMBER = 3
+scan_swap_NUMBER = 4
+global_place_NUMBER = 5
+scan_stitch_NUMBER = 6
+detail_place_NUMBER = 7
+floorplan_AFTER = 1_synth
+power_AFTER = 2_floorplan
+scan_swap_AFTER = 3_power
+global_place_AFTER = 4_scan_swap
+scan_stitch_AFTER = 5_global_place
+detail_place_AFTER = 6_scan_stitch
+floorplan_ALIAS = floorplan
+power_ALIAS = power
+scan_swap_ALIAS = scan
+global_place_ALIAS = gplace
+scan_stitch_ALIAS = stitch
+detail_place_ALIAS = place
+
+# stamp FILES, WORDS: the content hash of the inputs; rewritten only when it changes
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sha=) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis_rules LEVEL
+define synthesis_rules
+$(BUILD)/$(1)/1_synth.sha: $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_VIEWS) tools/synth.tcl tools/tools.mk,$$($(1)_LIBS) $$(DONT_USE) $$($(1)_KEEP) $$($(1)_BLACKBOXES))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
+	@echo "synthesis of $$($(1)_TOP)"
+	@TOP=$$($(1)_TOP) RTL="$$($(1)_RTL)" SDC=$$($(1)_SDC) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
+	  LIBS="$$($(1)_LIBS)" TECH_LEF=$$(TECH_LEF) CELL_LEFS="$$(filter-out $$(TECH_LEF),$$($(1)_LEFS))" DONT_USE="$$(DONT_USE)" \
+	  KEEP_MODULES="$$($(1)_KEEP)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  $$(run_synthesis) > $(BUILD)/$(1)/1_synth.log 2>&1
+	@head -5 $(BUILD)/$(1)/synth_report.txt
+
+.PHONY: $(1)-synth
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+endef
+
+# stage_rules LEVEL STAGE
+define stage_rules
+$(BUILD)/$(1)/$($(2)_NUMBER)_$(2).sha: $(BUILD)/$(1)/$($(2)_AFTER).sha FORCE
+	$$(call stamp,flow/$(2).tcl flow/open.tcl flow/checks.tcl $$(wildcard flow/$(1)/*) $(BUILD)/$(1)/$($(2)_AFTER).sha,$$($(1)_LIBS) $$(DONT_USE))
+
+$(BUILD)/$(1)/$($(2)_NUMBER)_$(2).odb: $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).sha | $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),1_synth.v,$($(2)_AFTER).odb)
+	@echo "$(2) of $$($(1)_TOP)"
+	@mkdir -p $(BUILD)/$(1)/reports
+	@LEVEL=$(1) TOP=$$($(1)_TOP) SDC=$$($(1)_SDC) BUILD_DIR=$(BUILD)/$(1) \
+	  IN=$(BUILD)/$(1)/$(if $(filter floorplan,$(2)),1_synth.v,$($(2)_AFTER).odb) OUT=$$@ \
+	  LIBS="$$($(1)_LIBS)" LEFS="$$($(1)_LEFS)" DONT_USE="$$(DONT_USE)" KIT=$$(KIT) \
+	  $$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1)/$($(2)_NUMBER)_$(2).log)
+
+.PHONY: $(1)-$($(2)_ALIAS)
+$(1)-$($(2)_ALIAS): $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).odb
+endef
+
+$(foreach level,pipe top,$(eval $(call synthesis_rules,$(level))))
+$(foreach level,pipe top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Partition views: abstract and one timing model per corner, each in a session of its own
+PIPE_VIEWS = $(BUILD)/pipe/views/voq_pipe.lef $(foreach corner,SS TT FF,$(BUILD)/pipe/views/voq_pipe_$(corner).lib)
+
+$(BUILD)/pipe/views/voq_pipe_%.lib: $(BUILD)/pipe/7_detail_place.odb flow/views.tcl flow/pipe/voq_pipe_views.sdc
+	@mkdir -p $(@D)
+	@echo "timing view of voq_pipe at $*"
+	@LEVEL=pipe TOP=voq_pipe SDC=flow/pipe/voq_pipe_views.sdc BUILD_DIR=$(BUILD)/pipe CORNER=$* \
+	  IN=$(BUILD)/pipe/7_detail_place.odb OUT=$@ $(if $(filter SS,$*),LEF=$(BUILD)/pipe/views/voq_pipe.lef) \
+	  LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) \
+	  $(call run_layout,flow/views.tcl,$(BUILD)/pipe/views/voq_pipe_$*.log)
+
+$(BUILD)/pipe/views/voq_pipe.lef: $(BUILD)/pipe/views/voq_pipe_SS.lib
+
+.PHONY: pipe-views
+pipe-views: $(PIPE_VIEWS)
+
+# Equivalence of the placed netlist with the RTL
+.PHONY: pipe-equivalence
+pipe-equivalence: $(BUILD)/pipe/7_detail_place.odb
+	@$(call run_equivalence,voq_pipe,$(BUILD)/pipe/7_detail_place.v,$(BUILD)/pipe/stages,$(BUILD)/pipe/equivalence,$(pipe_RTL))
+
+# Floorplan and scan check, and its failure on a turned memory
+.PHONY: pipe-check-floorplan check-floorplan-fails
+pipe-check-floorplan: $(BUILD)/pipe/7_detail_place.odb
+	scripts/check_floorplan pipe $(BUILD)/pipe/2_floorplan.def $(BUILD)/pipe/7_detail_place.def
+
+check-floorplan-fails: $(BUILD)/pipe/7_detail_place.odb
+	@mkdir -p $(BUILD)/pipe/check_fails
+	@rm -f $(BUILD)/pipe/check_fails/turned_macro.def
+	@DEF=$(BUILD)/pipe/7_detail_place.def OUT=$(BUILD)/pipe/check_fails/turned_macro.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/floorplan_turned_macro.tcl > $(BUILD)/pipe/check_fails/turned_macro.log 2>&1
+	@test -s $(BUILD)/pipe/check_fails/turned_macro.def
+	@if scripts/check_floorplan pipe $(BUILD)/pipe/2_floorplan.def $(BUILD)/pipe/check_fails/turned_macro.def \
+	    > $(BUILD)/pipe/check_fails/check.log; then \
+	  cat $(BUILD)/pipe/check_fails/check.log; echo "the check passed a turned memory and a stray pin"; exit 1; \
+	fi
+	@cat $(BUILD)/pipe/check_fails/check.log
+	@grep -q "is turned R90" $(BUILD)/pipe/check_fails/check.log
+	@grep -q "enq_valid is on the top edge" $(BUILD)/pipe/check_fails/check.log
+	@echo "the check failed on the turned memory and the stray pin, as it should"
+
+.PHONY: top-check-floorplan
+top-check-floorplan: $(BUILD)/top/7_detail_place.odb
+	LEFS="$(top_LEFS)" scripts/check_floorplan top $(BUILD)/top/2_floorplan.def $(BUILD)/top/7_detail_place.def
+
+# Continuous integration
+.PHONY: ci-pipe-place ci-equivalence ci-floorplan-check
+ci-pipe-place: $(BUILD)/pipe/7_detail_place.odb
+ci-equivalence: pipe-equivalence
+ci-floorplan-check: pipe-check-floorplan check-floorplan-fails

@@ -1,0 +1,132 @@
+# voq_engine constraints
+
+if {![info exists scan_shift]} {
+  set scan_shift 0
+}
+if {![info exists port_drivers]} {
+  set port_drivers 1
+}
+
+# Core clock
+set core_period [expr {$scan_shift ? 10000 : 1000}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Fabric clock
+set fabric_period [expr {$scan_shift ? 10000 : 1250}]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 38 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register files ship a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# Drivers and loads
+if {$port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# Port budgets
+if {$scan_shift} {
+  set descriptor_budget 4000
+  set admission_budget 4000
+  set status_budget 4000
+  set ahb_input_budget 4000
+  set ahb_output_budget 4000
+  set core_scan_budget 4000
+  set fabric_scan_budget 4000
+} else {
+  set descriptor_budget 450
+  set admission_budget 400
+  set status_budget 550
+  set ahb_input_budget 500
+  set ahb_output_budget 600
+  set core_scan_budget 400
+  set fabric_scan_budget 500
+}
+
+# Descriptors
+set descriptor_inputs [get_ports {p*_enq_valid p*_enq_data[*] p*_deq_valid p*_deq_data[*]}]
+set_input_delay {*}$core -max $descriptor_budget $descriptor_inputs
+set_input_delay {*}$core -min 0 $descriptor_inputs
+set_output_delay {*}$core -max $descriptor_budget [get_ports {p*_enq_ready p*_deq_ready}]
+set_output_delay {*}$core -min 0 [get_ports {p*_enq_ready p*_deq_ready}]
+
+# Admission results
+set admission_outputs [get_ports {p*_adm_valid p*_adm_data[*]}]
+set_output_delay {*}$core -max $admission_budget $admission_outputs
+set_output_delay {*}$core -min 0 $admission_outputs
+set_input_delay {*}$core -max $admission_budget [get_ports {p*_adm_ready}]
+set_input_delay {*}$core -min 0 [get_ports {p*_adm_ready}]
+
+# Flow-status cells
+set_output_delay {*}$core -max $status_budget [get_ports {fs_valid fs_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {fs_valid fs_data[*]}]
+set_input_delay {*}$core -max $status_budget [get_ports fs_credit]
+set_input_delay {*}$core -min 0 [get_ports fs_credit]
+
+# AHB-Lite
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric -max $ahb_input_budget $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max $ahb_output_budget $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Scan chains: four per pipe, then the top's own, the last of each group on the fabric clock
+set core_scan_inputs {}
+set core_scan_outputs {}
+set fabric_scan_inputs {}
+set fabric_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  if {$chain % 4 == 3} {
+    lappend fabric_scan_inputs "scan_in\[$chain\]"
+    lappend fabric_scan_outputs "scan_out\[$chain\]"
+  } else {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core -max $core_scan_budget [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max $core_scan_budget [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports $fabric_scan_inputs]
+set_input_delay {*}$fabric -min 0 [get_ports $fabric_scan_inputs]
+set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports $fabric_scan_outputs]
+set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_outputs]
+
+# Scan controls reach registers of both clocks
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $core_scan_budget $scan_controls
+set_input_delay {*}$core -min 0 $scan_controls
+set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay $scan_controls
+set_input_delay {*}$fabric -min 0 -add_delay $scan_controls
+
+# Raw resets are asynchronous and only reach the reset synchronizers, the
+# AHB address flag and the outputs that they gate. Bound them to one core
+# period instead of a clocked budget, and drop hold because the synchronizers
+# take care of release.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# The clocks are asynchronous and every crossing goes through a synchronizer
+# or a held register whose enable is synchronized. Bound the data path to one
+# core period so that held data settles before the enable arrives, and drop hold.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
