@@ -66,7 +66,10 @@ Pipe operation
 
 A pipe accepts enqueue and dequeue descriptors into two-entry input buffers.
 The arbiter issues one operation per core cycle. When both buffers hold a
-descriptor, it alternates between them; otherwise it takes the one that waits.
+descriptor, it takes the other kind than the one it issued last (an enqueue
+first after reset); otherwise it takes the one that waits. Descriptor ready
+stays low until the VOQ entries are cleared and the configuration is loaded;
+refreshes may run before that.
 The issue order is the order of the results on the admission stream, and the
 state that each operation sees is exactly the state left by every operation
 issued before it in that pipe. The result of every operation can therefore be
@@ -109,7 +112,7 @@ average ``A`` and DRAM flag ``F`` is decided by these steps, in order:
 4. Pool: a packet that goes to DRAM while the pool-full bit of ``P.pool`` is 1
    is dropped with reason 3.
 5. Otherwise it is admitted: the depth becomes ``D + L``, the DRAM flag is set
-   if the packet went to DRAM, the tail becomes the descriptor's segment, and
+   if the packet went to DRAM (even for a length of 0), the tail becomes the descriptor's segment, and
    if ``D`` was 0 the head becomes it too. An admitted DRAM packet adds ``L`` to
    pool ``P.pool``.
 
@@ -133,9 +136,11 @@ right by one, and if the bit shifted out was 1 it is XORed with 0x8020_0003.
 Dequeues do not step it.
 
 The WRED test of an enqueue uses the average that every earlier operation of
-the pipe left, except for the one issued immediately before it: if that
-operation was an enqueue on the same VOQ, ``W`` is the average before that
-operation's update. Otherwise ``W = A``. The average recurrence then spans two
+the pipe left, except for the descriptor issued immediately before it: if that
+descriptor was an enqueue on the same VOQ, ``W`` is the average before that
+enqueue's update. Otherwise ``W = A``. Refreshes (see Status code and events)
+do not count here, so the outcome never depends on when a refresh was
+issued. The test ``W >= M`` is exact, because ``M`` is a multiple of 32. The average recurrence then spans two
 operations, so the slope multiply stays outside the one-cycle loops of the
 state pipeline (see Pipe pipeline). The depth, DRAM flag and pointers are
 always exact.
@@ -145,8 +150,8 @@ Dequeue
 
 A dequeue with length ``L`` on a VOQ of depth ``D`` sets the depth to
 ``D - L``, or to 0 with ``ok`` = 0 in the result if ``L > D``. When the new
-depth is 0, the DRAM flag is cleared; otherwise the head becomes the
-descriptor's ``next``. A dequeue whose descriptor has ``dram`` = 1 subtracts
+depth is 0, the DRAM flag is cleared and the head is kept; otherwise the head
+becomes the descriptor's ``next``. Only a dequeue clears the DRAM flag. A dequeue whose descriptor has ``dram`` = 1 subtracts
 ``L`` from pool ``pool``. The pool and DRAM bit come from the descriptor, which
 the buffer manager copies from the packet's enqueue result, because the VOQ's
 DRAM flag covers the whole VOQ and its profile may have moved to another pool
@@ -166,9 +171,10 @@ stored in the entry. The entry's level field is then set to the new level. A
 watermark change therefore reaches a VOQ at its next operation, and a sweep
 (below) covers the others.
 
-The pipe's event queue holds 16 VOQs. An event for a VOQ that already waits in
-the queue replaces that entry's code, unless that entry leaves in the same
-cycle. When the queue is full, the event is not lost and issue does not stop:
+The pipe's event queue holds 16 VOQs, the one presented on ``evt_data``
+included. An event for a VOQ that already waits in the queue replaces that
+entry's code, unless that entry leaves in the same cycle. A write to
+``cfg_waddr`` 3 is ignored. When the queue is full, the event is not lost and issue does not stop:
 the VOQ is marked pending. The pipe keeps a pending bit for each of its 1,024
 VOQs. In a cycle in which it issues no descriptor, the arbiter issues a refresh
 of the lowest pending VOQ in the current 32-VOQ window of its scan pointer,
@@ -202,10 +208,10 @@ Pipe pipeline
 Stage   Name              Work
 ======= ================= ==========================================================================
 e0      accept            descriptor registered into its two-entry input buffer; ``*_ready`` is a flip-flop
-e1      arbitrate         ``voq_arbiter`` picks an enqueue, a dequeue or a refresh; LFSR value taken
-e2      read              registered read address at the state memory and at the profile memory
-e3      read data         8:1 memory select; forwarding from the operations three and four ahead;
-                          profile bypass
+e1      arbitrate         ``voq_arbiter`` picks an enqueue, a dequeue or a refresh; LFSR value taken;
+                          profile memory read with the index of the enqueue at the head of its buffer
+e2      read              registered read address at the state memory; profile bypass, registered
+e3      read data         8:1 memory select; forwarding from the operations three and four ahead
 e4      decide            forwarding from the operations one and two ahead; tail drop, WRED, spill
                           and pool decision (``voq_admission``, ``voq_wred``); the new depth is
                           registered

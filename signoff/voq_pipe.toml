@@ -1,0 +1,88 @@
+# Pipe partition sign-off
+include = "signoff/voq_pipe.limits.toml"
+design = "designs/voq_pipe.json"
+
+[files]
+synth = "build/pipe/1_synth.v"
+def = "build/pipe/final.def"
+gds = "build/pipe/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/pipe/voq_pipe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pipe/voq_pipe_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Partition budgets, from the top's budgets and the floorplan
+[[timing.port]]
+name = ["enq_valid", "enq_data*", "deq_valid", "deq_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["enq_ready", "deq_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["adm_valid", "adm_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["adm_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["evt_ready", "pool_full*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["evt_valid", "evt_data*", "pool_valid", "pool_id*", "pool_delta*"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["prof_wen", "prof_waddr*", "prof_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["prof_busy"]
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
