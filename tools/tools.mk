@@ -8,7 +8,8 @@ EQUIV_TOOL  ?= eqcheck
 run_synthesis = TMPDIR=/tmp $(SYNTH_TOOL) tools/synth.tcl
 
 # run_layout SCRIPT LOG: one stage in a fresh session, the log's end shown on failure
-run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+run_layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
   || { tail -20 $(2); exit 1; }
 
 # run_equivalence TOP NETLIST STAGES WORK RTL: a layout netlist against the RTL
