@@ -43,6 +43,7 @@ top_RTL ?= $(RTL_FILES)
 # Levels
 pipe_TOP = voq_pipe
 pipe_SDC = flow/pipe/voq_pipe.sdc
+pipe_LAYOUT_SDC = flow/pipe/voq_pipe_layout.sdc
 pipe_KEEP = sync_2ff reset_sync
 pipe_BLACKBOXES =
 pipe_LIBS = $(LIBS_SS)
@@ -50,31 +51,53 @@ pipe_LEFS = $(LEFS)
 pipe_VIEWS =
 top_TOP = voq_engine
 top_SDC = flow/top/voq_engine.sdc
+top_LAYOUT_SDC = flow/top/voq_engine_layout.sdc
 top_KEEP = sync_2ff reset_sync
 top_BLACKBOXES = voq_pipe
 top_LIBS = $(LIBS_SS) $(BUILD)/pipe/views/voq_pipe_SS.lib
 top_LEFS = $(LEFS) $(BUILD)/pipe/views/voq_pipe.lef
-top_VIEWS = $(BUILD)/pipe/views/voq_pipe_SS.lib $(BUILD)/pipe/views/voq_pipe.lef
+top_VIEWS = $(foreach corner,SS TT FF,$(BUILD)/pipe/views/voq_pipe_$(corner).lib) $(BUILD)/pipe/views/voq_pipe.lef
+pipe_FAST_LIBS = $(LIBS_FF)
+top_FAST_LIBS = $(LIBS_FF) $(BUILD)/pipe/views/voq_pipe_FF.lib
 
-STAGES = floorplan power scan_swap global_place scan_stitch detail_place
+STAGES = floorplan power scan_swap global_place scan_stitch detail_place cts global_route detail_route finish
 floorplan_NUMBER = 2
 power_NUMBER = 3
 scan_swap_NUMBER = 4
 global_place_NUMBER = 5
 scan_stitch_NUMBER = 6
 detail_place_NUMBER = 7
+cts_NUMBER = 8
+global_route_NUMBER = 9
+detail_route_NUMBER = 10
+finish_NUMBER = 11
 floorplan_AFTER = 1_synth
 power_AFTER = 2_floorplan
 scan_swap_AFTER = 3_power
 global_place_AFTER = 4_scan_swap
 scan_stitch_AFTER = 5_global_place
 detail_place_AFTER = 6_scan_stitch
+cts_AFTER = 7_detail_place
+global_route_AFTER = 8_cts
+detail_route_AFTER = 9_global_route
+finish_AFTER = 10_detail_route
 floorplan_ALIAS = floorplan
 power_ALIAS = power
 scan_swap_ALIAS = scan
 global_place_ALIAS = gplace
 scan_stitch_ALIAS = stitch
 detail_place_ALIAS = place
+cts_ALIAS = cts
+global_route_ALIAS = groute
+detail_route_ALIAS = route
+finish_ALIAS = final
+
+# Stages timed at the slow and fast corners, and those behind the clock tree
+CORNER_STAGES = cts global_route detail_route finish
+TREE_STAGES = global_route detail_route finish
+
+# Files that the flow writes back into the tree
+GENERATED = flow/top/bumps.toml
 
 # stamp FILES, WORDS: the content hash of the inputs; rewritten only when it changes
 define stamp
@@ -106,14 +129,15 @@ endef
 # stage_rules LEVEL STAGE
 define stage_rules
 $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).sha: $(BUILD)/$(1)/$($(2)_AFTER).sha FORCE
-	$$(call stamp,flow/$(2).tcl flow/open.tcl flow/checks.tcl $$(wildcard flow/$(1)/*) $(BUILD)/$(1)/$($(2)_AFTER).sha,$$($(1)_LIBS) $$(DONT_USE))
+	$$(call stamp,flow/$(2).tcl flow/open.tcl flow/checks.tcl flow/reports.tcl $$(LAYOUT_HOOKS) tools/tools.mk $$(filter-out $$(GENERATED),$$(wildcard flow/$(1)/*)) $(BUILD)/$(1)/$($(2)_AFTER).sha,$$($(1)_LIBS) $$($(1)_FAST_LIBS) $$(DONT_USE))
 
 $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).odb: $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).sha | $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),1_synth.v,$($(2)_AFTER).odb)
 	@echo "$(2) of $$($(1)_TOP)"
 	@mkdir -p $(BUILD)/$(1)/reports
-	@LEVEL=$(1) TOP=$$($(1)_TOP) SDC=$$($(1)_SDC) BUILD_DIR=$(BUILD)/$(1) \
+	@LEVEL=$(1) TOP=$$($(1)_TOP) SDC=$$($(1)_LAYOUT_SDC) BUILD_DIR=$(BUILD)/$(1) \
 	  IN=$(BUILD)/$(1)/$(if $(filter floorplan,$(2)),1_synth.v,$($(2)_AFTER).odb) OUT=$$@ \
 	  LIBS="$$($(1)_LIBS)" LEFS="$$($(1)_LEFS)" DONT_USE="$$(DONT_USE)" KIT=$$(KIT) \
+	  $(if $(filter $(2),$(CORNER_STAGES)),FAST_LIBS="$$($(1)_FAST_LIBS)") $(if $(filter $(2),$(TREE_STAGES)),TREE_BUILT=1) \
 	  $$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1)/$($(2)_NUMBER)_$(2).log)
 
 .PHONY: $(1)-$($(2)_ALIAS)
@@ -126,11 +150,11 @@ $(foreach level,pipe top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(l
 # Partition views: abstract and one timing model per corner, each in a session of its own
 PIPE_VIEWS = $(BUILD)/pipe/views/voq_pipe.lef $(foreach corner,SS TT FF,$(BUILD)/pipe/views/voq_pipe_$(corner).lib)
 
-$(BUILD)/pipe/views/voq_pipe_%.lib: $(BUILD)/pipe/7_detail_place.odb flow/views.tcl flow/pipe/voq_pipe_views.sdc
+$(BUILD)/pipe/views/voq_pipe_%.lib: $(BUILD)/pipe/11_finish.odb flow/views.tcl flow/pipe/voq_pipe_views.sdc $(LAYOUT_HOOKS)
 	@mkdir -p $(@D)
 	@echo "timing view of voq_pipe at $*"
-	@LEVEL=pipe TOP=voq_pipe SDC=flow/pipe/voq_pipe_views.sdc BUILD_DIR=$(BUILD)/pipe CORNER=$* \
-	  IN=$(BUILD)/pipe/7_detail_place.odb OUT=$@ $(if $(filter SS,$*),LEF=$(BUILD)/pipe/views/voq_pipe.lef) \
+	@LEVEL=pipe TOP=voq_pipe SDC=flow/pipe/voq_pipe_views.sdc BUILD_DIR=$(BUILD)/pipe CORNER=$* TREE_BUILT=1 \
+	  IN=$(BUILD)/pipe/11_finish.odb OUT=$@ $(if $(filter SS,$*),LEF=$(BUILD)/pipe/views/voq_pipe.lef) \
 	  LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) \
 	  $(call run_layout,flow/views.tcl,$(BUILD)/pipe/views/voq_pipe_$*.log)
 
@@ -139,10 +163,47 @@ $(BUILD)/pipe/views/voq_pipe.lef: $(BUILD)/pipe/views/voq_pipe_SS.lib
 .PHONY: pipe-views
 pipe-views: $(PIPE_VIEWS)
 
+# Final layout: the DEF of the last stage, and a GDS with every cell's own layout
+KLAYOUT ?= klayout
+CELL_GDS = $(foreach vt,$(VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+pipe_GDS = $(CELL_GDS)
+top_GDS = $(CELL_GDS) $(BUILD)/pipe/final.gds
+EMPTY_CELLS = fakeregfile_.*
+
+.PRECIOUS: $(BUILD)/%/final.def
+$(BUILD)/%/final.def: $(BUILD)/%/11_finish.odb
+	@cp $(BUILD)/$*/11_finish.def $@
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py
+	@echo "GDS of $*"
+	@$(KLAYOUT) -zz -r flow/gds_merge.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd def_file=$< -rd out=$@ \
+	  -rd lefs="$(abspath $(filter %.lef,$($*_LEFS)))" -rd gds="$($*_GDS)" -rd allow_empty='$(EMPTY_CELLS)' \
+	  > $(BUILD)/$*/gds.log 2>&1 || { tail -5 $(BUILD)/$*/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$*/gds.log
+
+$(BUILD)/top/final.gds: $(BUILD)/pipe/final.gds
+
+# Picture of the routed layout
+$(BUILD)/%/layout.png: $(BUILD)/%/final.def flow/picture.tcl
+	@echo "picture of $*"
+	@QT_QPA_PLATFORM=offscreen LEFS="$($*_LEFS)" DEF=$< OUT=$(abspath $@) RESOLUTION=0.08 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+
+.PHONY: pipe-gds top-gds pipe-picture top-picture
+pipe-gds: $(BUILD)/pipe/final.gds
+top-gds: $(BUILD)/top/final.gds
+pipe-picture: $(BUILD)/pipe/layout.png
+top-picture: $(BUILD)/top/layout.png
+
 # Equivalence of the placed netlist with the RTL
 .PHONY: pipe-equivalence
 pipe-equivalence: $(BUILD)/pipe/7_detail_place.odb
 	@$(call run_equivalence,voq_pipe,$(BUILD)/pipe/7_detail_place.v,$(BUILD)/pipe/stages,$(BUILD)/pipe/equivalence,$(pipe_RTL))
+
+# Equivalence of the routed netlist, hold buffers and repairs included
+.PHONY: pipe-equivalence-final
+pipe-equivalence-final: $(BUILD)/pipe/11_finish.odb
+	@$(call run_equivalence,voq_pipe,$(BUILD)/pipe/11_finish.v,$(BUILD)/pipe/stages,$(BUILD)/pipe/equivalence_final,$(pipe_RTL))
 
 # Floorplan and scan check, and its failure on a turned memory
 .PHONY: pipe-check-floorplan check-floorplan-fails
@@ -173,3 +234,37 @@ top-check-floorplan: $(BUILD)/top/7_detail_place.odb
 ci-pipe-place: $(BUILD)/pipe/7_detail_place.odb
 ci-equivalence: pipe-equivalence
 ci-floorplan-check: pipe-check-floorplan check-floorplan-fails
+
+# Bump sources: the committed file follows the grid and says so when it changes
+.PHONY: top-bumps
+top-bumps: $(BUILD)/top/3_power.odb flow/bump_sources.tcl
+	@echo "bump sources of voq_engine"
+	@LEFS="$(top_LEFS)" IN=$(BUILD)/top/3_power.odb OUT=$(BUILD)/top/bumps.toml \
+	  $(call run_layout,flow/bump_sources.tcl,$(BUILD)/top/bumps.log)
+	@grep -E "source points" $(BUILD)/top/bumps.log
+	@if ! cmp -s $(BUILD)/top/bumps.toml flow/top/bumps.toml; then \
+	  cp $(BUILD)/top/bumps.toml flow/top/bumps.toml; echo "flow/top/bumps.toml changed"; fi
+
+# Static IR drop at the stated activity, memories at the specification's figures
+IR_STAGE ?= 11_finish
+pipe_IR_LIBS = $(LIBS_TT)
+top_IR_LIBS = $(LIBS_TT) $(BUILD)/pipe/views/voq_pipe_TT.lib
+
+.PHONY: pipe-ir top-ir
+pipe-ir: $(BUILD)/pipe/reports/ir_power.txt
+
+$(BUILD)/pipe/reports/ir_power.txt: $(BUILD)/pipe/$(IR_STAGE).odb flow/ir.tcl flow/pipe/settings.tcl $(LAYOUT_HOOKS)
+	@echo "IR drop of voq_pipe"
+	@mkdir -p $(@D)
+	@LEVEL=pipe TOP=voq_pipe SDC=$(pipe_LAYOUT_SDC) BUILD_DIR=$(BUILD)/pipe IN=$< TREE_BUILT=1 \
+	  LIBS="$(pipe_IR_LIBS)" LEFS="$(pipe_LEFS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) \
+	  $(call run_layout,flow/ir.tcl,$(BUILD)/pipe/ir.log)
+	@grep -E "^power at" $(BUILD)/pipe/ir.log; cat $(BUILD)/pipe/reports/ir_hot_spots.txt
+
+top-ir: top-bumps $(BUILD)/pipe/reports/ir_power.txt $(BUILD)/top/$(IR_STAGE).odb $(BUILD)/pipe/views/voq_pipe_TT.lib
+	@echo "IR drop of voq_engine"
+	@LEVEL=top TOP=voq_engine SDC=$(top_LAYOUT_SDC) BUILD_DIR=$(BUILD)/top IN=$(BUILD)/top/$(IR_STAGE).odb TREE_BUILT=1 \
+	  SOURCES=$(BUILD)/top/bumps.toml PARTITION_POWER=$(BUILD)/pipe/reports/ir_power.txt \
+	  LIBS="$(top_IR_LIBS)" LEFS="$(top_LEFS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) \
+	  $(call run_layout,flow/ir.tcl,$(BUILD)/top/ir.log)
+	@grep -E "^power at" $(BUILD)/top/ir.log; cat $(BUILD)/top/reports/ir_hot_spots.txt

@@ -5,10 +5,24 @@ if {![info exists grid_check]} {
   set grid_check -floorplanning
 }
 
-# Every endpoint timed, every register clocked
+# Every endpoint timed, every register clocked. An input port that drives
+# nothing is listed as an endpoint once its delay counts from a register of
+# the tree; it has no path, so it is dropped from the list.
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-puts -nonewline $setup_report
-if {[string trim $setup_report] ne ""} {
+set untimed {}
+foreach line [split $setup_report \n] {
+  set name [string trim $line]
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT" &&
+      ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+    continue
+  }
+  if {![regexp {^Warning: There are \d+ unconstrained endpoints|^\[(INFO|WARNING) } $line] && $name ne ""} {
+    lappend untimed $line
+  }
+}
+if {[llength $untimed]} {
+  puts [join $untimed \n]
   lappend faults "constraints leave endpoints or registers untimed"
 }
 

@@ -9,6 +9,38 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die
 source $::env(KIT)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Move a memory in small steps until no M3 or M5 track runs through its pin
+# column, so that every pin is reached on M4. Where an M3 track ran through
+# the pins, the router dropped vias into them whose M4 came within the
+# spacing of the memory's own M4 supply stripes, and left hundreds of faults
+# along that edge.
+proc clear_pin_tracks {x width orientation step} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_width 0.024
+  set patterns {}
+  foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] in {M3 M5}} {
+      lassign [$grid getGridPatternX 0] origin count spacing
+      lappend patterns [expr {double($origin) / $dbu}] [expr {double($spacing) / $dbu}]
+    }
+  }
+  while 1 {
+    set edge [expr {$orientation in {MY R180} ? $x + $width - $pin_width : $x}]
+    set clear 1
+    foreach {origin spacing} $patterns {
+      set phase [expr {fmod($edge - $origin + 1000 * $spacing, $spacing)}]
+      if {$phase < 0.002 || $spacing - $phase < $pin_width + 0.002} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return $x
+    }
+    set x [expr {$x + $step}]
+  }
+}
+
 # Memories
 source flow/$level/macros.tcl
 

@@ -3,13 +3,24 @@
 set level $::env(LEVEL)
 set top $::env(TOP)
 source flow/$level/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 # Kit views
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+if {[info exists ::env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
 }
 
 # Design
@@ -20,7 +31,11 @@ if {[file extension $::env(IN)] eq ".odb"} {
   link_design $top
 }
 
-# Constraints: a name that matches nothing stops the run
+# Constraints: a name that matches nothing stops the run. Behind the tree the
+# port budgets count from the registers' mean clock arrival.
+if {[info exists ::env(TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 with_output_to_variable sdc_messages {read_sdc $::env(SDC)}
 puts -nonewline $sdc_messages
 if {[regexp {not found|does nothing} $sdc_messages]} {

@@ -2,8 +2,8 @@
 
 source flow/open.tcl
 
-estimate_parasitics -placement
+read_spef [file rootname $::env(IN)].spef
 write_timing_model -library_name ${top}_$::env(CORNER) -cell_name $top $::env(OUT)
 if {[info exists ::env(LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(LEF)
+  write_partition_abstract $::env(LEF) $abstract_edge_detail
 }

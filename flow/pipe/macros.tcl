@@ -30,8 +30,8 @@ set profile_height [expr {[$profile_lef getHeight] / double($dbu)}]
 # on M5 and cross the inner column on M6.
 set column_gap [expr {2 * $macro_halo}]
 set outer_left 0.0
-set inner_left [expr {$state_width + $column_gap}]
-set inner_right [expr {$die_width - 2 * $state_width - $column_gap}]
+set inner_left [clear_pin_tracks [expr {$state_width + $column_gap}] $state_width MY 0.002]
+set inner_right [clear_pin_tracks [expr {$die_width - 2 * $state_width - $column_gap}] $state_width R0 -0.002]
 set outer_right [expr {$die_width - $state_width}]
 
 # Put a memory edge between M6 strap pairs, or the memory grid's M5 straps

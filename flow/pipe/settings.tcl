@@ -4,10 +4,6 @@
 set start_utilization 0.52
 set aspect_ratio 1.5
 
-# Routing
-set signal_layers M2-M6
-set clock_layers M4-M6
-
 # Memories
 set state_master fakeregfile_128x64
 set profile_master fakeregfile_32x46
@@ -20,6 +16,7 @@ set edge_margin 0.96
 set strap_pitch 5.4
 set m5_offset 0.3
 set m6_offset 0.513
+set memory_strap_pitch 1.0
 
 # Placement
 set place_density 0.68
@@ -28,3 +25,34 @@ set tap_distance 25
 # Scan chains by clock, none through a synchronizer
 set synchronizer_modules {sync_2ff reset_sync}
 set scan_chains {core_clk {0 1 2} fabric_clk {3}}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 40
+set clock_cluster_size 20
+set memory_clock_buffer BUFx16f_ASAP7_75t_R
+set memory_clock_levels 2
+set clock_buffer_reach 1.5
+
+# Repair margins
+set setup_margin 20
+set hold_margin 15
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set routing_adjustment 0.25
+set route_rounds 3
+
+# Abstract: shapes near the edge as drawn, and the rest closed
+set abstract_edge_detail 1.0
+
+# Fill, decaps first
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# IR estimate: cells at this activity, memories at the specification's figures in watts
+set supply_voltage 0.7
+set ir_activity 0.2
+set memory_power {fakeregfile_128x64 4.0e-3 fakeregfile_32x46 1.5e-3}

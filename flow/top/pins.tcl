@@ -18,4 +18,12 @@ set spine_bottom [expr {$edge_channel + $partition_height}]
 set_io_pin_constraint -region left:$spine_bottom-[expr {$spine_bottom + $spine_height}] \
   -pin_names [get_ports {ahb_* fabric_clk fabric_rst_n scan_en test_mode scan_in[*] scan_out[*]}]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# Keep pins off the straps that reach the die edge: M5 in the channels, and
+# M6 and M7 everywhere, so the pins stay on M4 and M5.
+set exclusions {}
+for {set x $m5_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+  foreach edge {top bottom} {
+    lappend exclusions -exclude $edge:[expr {$x - 0.2}]-[expr {$x + 0.5}]
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$exclusions

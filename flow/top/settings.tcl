@@ -6,10 +6,6 @@ set edge_channel 5.4
 set middle_channel 10.8
 set spine_height 41.04
 
-# Routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # Memories
 set state_master fakeregfile_128x64
 set memory_masters [list $state_master]
@@ -21,9 +17,19 @@ set status_gap 21.6
 set strap_pitch 5.4
 set m5_offset 0.3
 set m6_offset 0.513
-set m7_pitch 10.8
-set mesh_pitch 25.0
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 5.4
+set m7_offset 1.0
+set mesh_width 2.0
+set mesh_pitch 6.25
+set memory_strap_pitch 1.0
+
+# Bumps
 set bump_pitch 50.0
+set bump_size 16.0
+set source_rows 5
+set source_size 1.6
 
 # Placement
 set place_density 0.6
@@ -32,3 +38,31 @@ set tap_distance 25
 # Scan chains by clock, none through a synchronizer
 set synchronizer_modules {sync_2ff reset_sync}
 set scan_chains {core_clk {16 17 18} fabric_clk {19}}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 40
+set clock_cluster_size 20
+set memory_clock_buffer BUFx16f_ASAP7_75t_R
+set memory_clock_levels 2
+set clock_buffer_reach 1.5
+
+# Repair margins
+set setup_margin 20
+set hold_margin 15
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+set route_rounds 3
+
+# Fill, decaps first
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# IR estimate: cells at this activity, memories at the specification's figures in watts
+set supply_voltage 0.7
+set ir_activity 0.2
+set memory_power {fakeregfile_128x64 4.0e-3}
