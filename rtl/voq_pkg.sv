@@ -3,7 +3,7 @@
 package voq_pkg;
 
   // DRAM pools
-  localparam int POOL_COUNT = 18;
+  localparam int POOL_COUNT = 20;
 
   // VOQ state entry
   typedef struct packed {

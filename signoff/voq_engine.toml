@@ -1,5 +1,5 @@
 # Top-level sign-off
-include = "signoff/voq_engine.limits.toml"
+include = ["signoff/voq_engine.limits.toml", "flow/top/bumps.toml"]
 design = "designs/voq_engine.json"
 
 [files]
@@ -34,3 +34,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# The bump source points are generated from the power grid
+[[rebuilt]]
+committed = "flow/top/bumps.toml"
+built = "build/top/bumps.toml"
