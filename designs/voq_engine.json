@@ -63,17 +63,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=mixed",
-      "+test=forward",
-      "+test=incast",
-      "+test=stalls",
-      "+test=credits",
-      "+test=config",
-      "+test=directed",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=flood",
-      "+test=virus"
+      "+test=mixed +seed=1",
+      "+test=forward +seed=2",
+      "+test=incast +seed=3",
+      "+test=stalls +seed=4",
+      "+test=credits +seed=5",
+      "+test=config +seed=6",
+      "+test=directed +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=fabric_reset +seed=9",
+      "+test=flood +seed=10",
+      "+test=virus",
+      "+test=mixed +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -183,11 +183,13 @@ operation without length, gives no admission result, always queues an event
 with the current code, and stores the current level. If the queue is still
 full, the VOQ is marked pending again. A write to ``WM1``, ``WM2`` or ``WM3``
 marks all 1,024 VOQs pending, which sweeps every VOQ through the new
-watermarks.
+watermarks. A refresh is issued only while fewer than four events wait in the
+queue or are on their way to it, so a sweep keeps the queue short and a status
+change that follows it waits behind at most a few events.
 
-The pipes therefore never stall for events. A status change is sent without
-delay while the changes of all pipes together need no more than two status-table
-rows per cycle (one per bank) on average. Beyond that rate, the changes that
+The pipes therefore never stall for events. A status change is sent within
+the latency budget while the changes of all pipes together, sweeps included,
+need no more than two status-table rows per cycle (one per bank) on average. Beyond that rate, the changes that
 do not fit are deferred and reach the fabric as soon as the pipe has idle issue
 slots; the descriptor throughput stays at four updates per cycle.
 

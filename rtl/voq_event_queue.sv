@@ -9,7 +9,8 @@ module voq_event_queue (
   output logic        lost,
   output logic        head_valid,
   output logic [13:0] head_data,
-  input  logic        head_ready
+  input  logic        head_ready,
+  output logic [3:0]  waiting
 );
 
   // The body holds 15 events in 16 slots, so a free slot is always there to
@@ -53,6 +54,7 @@ module voq_event_queue (
 
   assign body_empty = (body_count == 4'd0);
   assign body_full = (body_count == 4'(BODY_DEPTH));
+  assign waiting = body_count;
 
   // Look for the VOQ among the waiting events
   always_comb begin

@@ -43,6 +43,11 @@ module voq_watermark
   logic        lost;
   logic        lost_e7;
   logic [9:0]  voq_e7;
+  logic [3:0]  events_waiting;
+  logic [5:0]  refresh_flight;
+  logic [2:0]  refresh_flight_count;
+  logic        sweep_room;
+  logic        pending_valid;
 
   // Hold each watermark behind its own clock gate
   for (genvar i = 0; i < 3; i++) begin : g_watermark
@@ -115,7 +120,8 @@ module voq_watermark
     .lost       (lost),
     .head_valid (event_valid),
     .head_data  (event_data),
-    .head_ready (event_ready)
+    .head_ready (event_ready),
+    .waiting    (events_waiting)
   );
 
   // Register a lost event ahead of the pending bits
@@ -137,9 +143,30 @@ module voq_watermark
     .set_all       (watermark_write),
     .set_valid     (lost_e7),
     .set_voq       (voq_e7),
-    .refresh_valid (refresh_valid),
+    .refresh_valid (pending_valid),
     .refresh_voq   (refresh_voq),
     .refresh_issue (refresh_issue)
   );
+
+  // Count refreshes on their way to the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refresh_flight <= 6'd0;
+    end else begin
+      refresh_flight <= {refresh_flight[4:0], refresh_issue};
+    end
+  end
+
+  always_comb begin
+    refresh_flight_count = 3'd0;
+    for (int i = 0; i < 6; i++) begin
+      refresh_flight_count = refresh_flight_count + 3'(refresh_flight[i]);
+    end
+  end
+
+  // Hold the sweep while four events wait or are on their way, so that a
+  // sweep keeps the queue short and a real status change is not held behind it.
+  assign sweep_room = (5'(events_waiting) + 5'(refresh_flight_count)) < 5'd4;
+  assign refresh_valid = pending_valid & sweep_room;
 
 endmodule

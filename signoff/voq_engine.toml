@@ -21,6 +21,11 @@ lef = "build/pipe/views/voq_pipe.lef"
 gds = "build/pipe/final.gds"
 lib = { slow = "build/pipe/views/voq_pipe_SS.lib", typical = "build/pipe/views/voq_pipe_TT.lib", fast = "build/pipe/views/voq_pipe_FF.lib" }
 
+# Power over the virus run's steady state
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/top/voq_engine_func.sdc"]
@@ -39,3 +44,30 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[rebuilt]]
 committed = "flow/top/bumps.toml"
 built = "build/top/bumps.toml"
+
+# Reserved descriptor bits
+[[allow]]
+what = "unread_input"
+names = [
+  "p0_enq_data[49]", "p0_enq_data[50]", "p0_enq_data[51]", "p0_enq_data[52]", "p0_enq_data[53]", "p0_enq_data[54]",
+  "p0_enq_data[55]", "p0_enq_data[56]", "p0_enq_data[57]", "p0_enq_data[58]", "p0_enq_data[59]", "p0_enq_data[60]",
+  "p0_enq_data[61]", "p0_enq_data[62]", "p0_enq_data[63]", "p0_deq_data[49]", "p0_deq_data[50]", "p0_deq_data[51]",
+  "p0_deq_data[52]", "p0_deq_data[53]", "p0_deq_data[54]", "p0_deq_data[55]", "p0_deq_data[56]", "p0_deq_data[57]",
+  "p0_deq_data[58]", "p0_deq_data[59]", "p0_deq_data[60]", "p0_deq_data[61]", "p0_deq_data[62]", "p0_deq_data[63]",
+  "p1_enq_data[49]", "p1_enq_data[50]", "p1_enq_data[51]", "p1_enq_data[52]", "p1_enq_data[53]", "p1_enq_data[54]",
+  "p1_enq_data[55]", "p1_enq_data[56]", "p1_enq_data[57]", "p1_enq_data[58]", "p1_enq_data[59]", "p1_enq_data[60]",
+  "p1_enq_data[61]", "p1_enq_data[62]", "p1_enq_data[63]", "p1_deq_data[49]", "p1_deq_data[50]", "p1_deq_data[51]",
+  "p1_deq_data[52]", "p1_deq_data[53]", "p1_deq_data[54]", "p1_deq_data[55]", "p1_deq_data[56]", "p1_deq_data[57]",
+  "p1_deq_data[58]", "p1_deq_data[59]", "p1_deq_data[60]", "p1_deq_data[61]", "p1_deq_data[62]", "p1_deq_data[63]",
+  "p2_enq_data[49]", "p2_enq_data[50]", "p2_enq_data[51]", "p2_enq_data[52]", "p2_enq_data[53]", "p2_enq_data[54]",
+  "p2_enq_data[55]", "p2_enq_data[56]", "p2_enq_data[57]", "p2_enq_data[58]", "p2_enq_data[59]", "p2_enq_data[60]",
+  "p2_enq_data[61]", "p2_enq_data[62]", "p2_enq_data[63]", "p2_deq_data[49]", "p2_deq_data[50]", "p2_deq_data[51]",
+  "p2_deq_data[52]", "p2_deq_data[53]", "p2_deq_data[54]", "p2_deq_data[55]", "p2_deq_data[56]", "p2_deq_data[57]",
+  "p2_deq_data[58]", "p2_deq_data[59]", "p2_deq_data[60]", "p2_deq_data[61]", "p2_deq_data[62]", "p2_deq_data[63]",
+  "p3_enq_data[49]", "p3_enq_data[50]", "p3_enq_data[51]", "p3_enq_data[52]", "p3_enq_data[53]", "p3_enq_data[54]",
+  "p3_enq_data[55]", "p3_enq_data[56]", "p3_enq_data[57]", "p3_enq_data[58]", "p3_enq_data[59]", "p3_enq_data[60]",
+  "p3_enq_data[61]", "p3_enq_data[62]", "p3_enq_data[63]", "p3_deq_data[49]", "p3_deq_data[50]", "p3_deq_data[51]",
+  "p3_deq_data[52]", "p3_deq_data[53]", "p3_deq_data[54]", "p3_deq_data[55]", "p3_deq_data[56]", "p3_deq_data[57]",
+  "p3_deq_data[58]", "p3_deq_data[59]", "p3_deq_data[60]", "p3_deq_data[61]", "p3_deq_data[62]", "p3_deq_data[63]",
+]
+reason = "descriptor bits 63:49 are reserved and ignored, as the interface document states"

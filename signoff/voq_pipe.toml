@@ -86,3 +86,20 @@ output_pct = [0, 40]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Power over the virus run's steady state
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
+# Reserved descriptor bits
+[[allow]]
+what = "unread_input"
+names = [
+  "enq_data[49]", "enq_data[50]", "enq_data[51]", "enq_data[52]", "enq_data[53]", "enq_data[54]",
+  "enq_data[55]", "enq_data[56]", "enq_data[57]", "enq_data[58]", "enq_data[59]", "enq_data[60]",
+  "enq_data[61]", "enq_data[62]", "enq_data[63]", "deq_data[49]", "deq_data[50]", "deq_data[51]",
+  "deq_data[52]", "deq_data[53]", "deq_data[54]", "deq_data[55]", "deq_data[56]", "deq_data[57]",
+  "deq_data[58]", "deq_data[59]", "deq_data[60]", "deq_data[61]", "deq_data[62]", "deq_data[63]",
+]
+reason = "descriptor bits 63:49 are reserved and ignored, as the interface document states"
