@@ -388,6 +388,10 @@ output register                                         1
 Total                                                   14
 ======================================================= ========
 
+The implementation takes 13 cycles, seven in the pipe and six in the top,
+because the top's merge and packer entry share a cycle. An uncontended change
+(idle pipes, no event waiting, credits available) takes exactly 13 cycles.
+
 Each pipe issues one operation per cycle while descriptors wait and results
 are taken, so the block performs four VOQ updates per cycle.
 

@@ -103,3 +103,27 @@ names = [
   "deq_data[58]", "deq_data[59]", "deq_data[60]", "deq_data[61]", "deq_data[62]", "deq_data[63]",
 ]
 reason = "descriptor bits 63:49 are reserved and ignored, as the interface document states"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_n_out"]
+reason = "the raw core reset reaches only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.meta", "u_fabric_reset.rst_n_out"]
+reason = "the raw fabric reset reaches only its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_profile_write.grant", "u_profile_write.request"]
+reason = "four-phase profile commit handshake between the fabric and core clocks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_profile_write.held_data", "u_profile_write.held_row"]
+to = ["u_wred.profile_e3"]
+reason = "the held profile and row are stable from before the request until after the bypass drops, and the core samples them only while the synchronized request holds the bypass on"

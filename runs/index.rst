@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the flow's
+own report at the slow corner (setup) and the fast corner (hold), in ps, after
+the stage named; extraction is the flow's own until the sign-off runs. Area is
+the die outline in um. Records of the runs are the files beside this one.
+
+==== ============ ============ ================= ============ ========== ========== ========= ===== ================
+Run  Level        Stage        Commit            WNS core/fab TNS        Hold       Overflow  DRC   Area
+==== ============ ============ ================= ============ ========== ========== ========= ===== ================
+r01  voq_pipe     placement    0b8fe8b           +52 / +221   0          n/a        n/a       n/a   109.3 x 73.4
+r01  voq_engine   placement    0b8fe8b           -1.2 / +255  -1.2       n/a        n/a       n/a   240.2 x 198.7
+r02  voq_engine   placement IR 5eda03a           n/a          n/a        n/a        n/a       n/a   240.2 x 198.7
+r03  voq_pipe     route        5eda03a           +46 / +222   0          +17 / +17  0         0     109.3 x 73.4
+r03  voq_engine   route        5eda03a           +32 / +119   0          +18 / +21  0         0     240.2 x 198.7
+r04  voq_engine   route IR     5eda03a           n/a          n/a        n/a        n/a       n/a   240.2 x 198.7
+r05  voq_pipe     route        POOL_COUNT 20     +37 / +221   0          +18 / +15  0         0     109.3 x 73.4
+r05  voq_engine   route        POOL_COUNT 20     +32 / +187   0          +18 / +21  0         0     240.2 x 198.7
+==== ============ ============ ================= ============ ========== ========== ========= ===== ================
+
+Run r05 is at the commit that sets ``POOL_COUNT`` to 20. DRC here is the
+router's own count; the kit's deck runs only in sign-off.
