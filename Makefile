@@ -126,10 +126,13 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 endef
 
+# Scripts that every stage may source
+SHARED_FLOW = flow/open.tcl flow/checks.tcl flow/reports.tcl flow/ports.tcl flow/memory_grid.tcl
+
 # stage_rules LEVEL STAGE
 define stage_rules
 $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).sha: $(BUILD)/$(1)/$($(2)_AFTER).sha FORCE
-	$$(call stamp,flow/$(2).tcl flow/open.tcl flow/checks.tcl flow/reports.tcl $$(LAYOUT_HOOKS) tools/tools.mk $$(filter-out $$(GENERATED),$$(wildcard flow/$(1)/*)) $(BUILD)/$(1)/$($(2)_AFTER).sha,$$($(1)_LIBS) $$($(1)_FAST_LIBS) $$(DONT_USE))
+	$$(call stamp,flow/$(2).tcl $$(SHARED_FLOW) $$(LAYOUT_HOOKS) tools/tools.mk $$(filter-out $$(GENERATED),$$(wildcard flow/$(1)/*)) $(BUILD)/$(1)/$($(2)_AFTER).sha,$$($(1)_LIBS) $$($(1)_FAST_LIBS) $$(DONT_USE))
 
 $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).odb: $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).sha | $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),1_synth.v,$($(2)_AFTER).odb)
 	@echo "$(2) of $$($(1)_TOP)"
@@ -229,6 +232,49 @@ check-floorplan-fails: $(BUILD)/pipe/7_detail_place.odb
 top-check-floorplan: $(BUILD)/top/7_detail_place.odb
 	LEFS="$(top_LEFS)" scripts/check_floorplan top $(BUILD)/top/2_floorplan.def $(BUILD)/top/7_detail_place.def
 
+# Flat timing across both levels in both modes, with insertion and skew
+FLAT_VIEWS = TOP_NETLIST=$(BUILD)/top/11_finish.v TOP_SPEF=$(BUILD)/top/11_finish.spef \
+  PIPE_NETLIST=$(BUILD)/pipe/11_finish.v PIPE_SPEF=$(BUILD)/pipe/11_finish.spef
+
+.PHONY: flat-timing flat-timing-fails
+flat-timing: $(BUILD)/top/11_finish.odb $(BUILD)/pipe/11_finish.odb
+	@LEFS="$(LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LAYOUT_SESSION="$(layout_session)" $(FLAT_VIEWS) \
+	  scripts/flat_timing $(BUILD)/top/flat_timing
+
+# The same on a top netlist whose last partition gets its core clock late
+flat-timing-fails: $(BUILD)/top/11_finish.odb $(BUILD)/pipe/11_finish.odb $(BUILD)/pipe/views/voq_pipe_SS.lib
+	@mkdir -p $(BUILD)/top/flat_timing_fails
+	@rm -f $(BUILD)/top/flat_timing_fails/late_clock.v
+	@LEFS="$(top_LEFS)" LIBS="$(top_LIBS)" TOP_NETLIST=$(BUILD)/top/11_finish.v OUT=$(BUILD)/top/flat_timing_fails/late_clock.v \
+	  $(layout_session) tests/cases/flat_timing_late_clock.tcl > $(BUILD)/top/flat_timing_fails/late_clock.log 2>&1
+	@test -s $(BUILD)/top/flat_timing_fails/late_clock.v
+	@if LEFS="$(LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LAYOUT_SESSION="$(layout_session)" $(FLAT_VIEWS) \
+	    TOP_NETLIST=$(BUILD)/top/flat_timing_fails/late_clock.v scripts/flat_timing $(BUILD)/top/flat_timing_fails \
+	    | tee $(BUILD)/top/flat_timing_fails/check.log; then \
+	  echo "the check passed a late clock branch"; exit 1; \
+	fi
+	@grep -q "fail: core_clk insertion" $(BUILD)/top/flat_timing_fails/check.log
+	@grep -q "fail: core_clk skew" $(BUILD)/top/flat_timing_fails/check.log
+	@echo "the check failed on the late clock branch, as it should"
+
+# SLVT share of each level and of the block, and its failure on a partition swapped to SLVT
+.PHONY: slvt-share slvt-share-fails
+slvt-share: $(BUILD)/pipe/final.def $(BUILD)/top/final.def
+	@LEFS="$(top_LEFS)" LAYOUT_SESSION="$(layout_session)" scripts/slvt_share $(BUILD)/pipe/final.def $(BUILD)/top/final.def
+
+slvt-share-fails: $(BUILD)/pipe/final.def $(BUILD)/top/final.def
+	@mkdir -p $(BUILD)/pipe/slvt_fails
+	@rm -f $(BUILD)/pipe/slvt_fails/swapped.def
+	@LEFS="$(LEFS)" DEF=$(BUILD)/pipe/final.def OUT=$(BUILD)/pipe/slvt_fails/swapped.def \
+	  $(layout_session) tests/cases/slvt_swapped.tcl > $(BUILD)/pipe/slvt_fails/swapped.log 2>&1
+	@test -s $(BUILD)/pipe/slvt_fails/swapped.def
+	@if LEFS="$(top_LEFS)" LAYOUT_SESSION="$(layout_session)" scripts/slvt_share $(BUILD)/pipe/slvt_fails/swapped.def \
+	    $(BUILD)/top/final.def | tee $(BUILD)/pipe/slvt_fails/check.log; then \
+	  echo "the check passed a partition swapped to SLVT"; exit 1; \
+	fi
+	@grep -q "FAIL voq_pipe: SLVT share" $(BUILD)/pipe/slvt_fails/check.log
+	@echo "the check failed on the swapped partition, as it should"
+
 # Continuous integration
 .PHONY: ci-pipe-place ci-equivalence ci-floorplan-check
 ci-pipe-place: $(BUILD)/pipe/7_detail_place.odb
@@ -268,3 +314,6 @@ top-ir: top-bumps $(BUILD)/pipe/reports/ir_power.txt $(BUILD)/top/$(IR_STAGE).od
 	  LIBS="$(top_IR_LIBS)" LEFS="$(top_LEFS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) \
 	  $(call run_layout,flow/ir.tcl,$(BUILD)/top/ir.log)
 	@grep -E "^power at" $(BUILD)/top/ir.log; cat $(BUILD)/top/reports/ir_hot_spots.txt
+
+# Scan shift and reset simulations
+include scripts/checks.mk

@@ -26,6 +26,14 @@ if {[llength $untimed]} {
   lappend faults "constraints leave endpoints or registers untimed"
 }
 
+# Every port that switches behind a buffer, once the ports are buffered
+if {[info exists port_check]} {
+  source flow/ports.tcl
+  foreach port [bare_ports] {
+    lappend faults "port [$port getName] meets logic with no buffer between"
+  }
+}
+
 # Memories inside the core, on the grid, apart and fixed
 set core [$block getCoreArea]
 set macro_boxes {}

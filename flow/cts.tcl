@@ -222,6 +222,7 @@ detailed_placement
 check_placement -verbose
 
 set grid_check {}
+set port_check 1
 source flow/checks.tcl
 
 estimate_parasitics -placement

@@ -3,6 +3,9 @@
 source flow/open.tcl
 source flow/reports.tcl
 
+# Buffer every port, so that no port meets logic, a memory or a partition directly
+buffer_ports -buffer_cell $port_buffer
+
 # Repair slews, loads and the scan enable tree, then setup
 estimate_parasitics -placement
 repair_design
@@ -13,6 +16,7 @@ optimize_mirroring
 check_placement -verbose
 
 set grid_check {}
+set port_check 1
 source flow/checks.tcl
 
 # Timing by clock

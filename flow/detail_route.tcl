@@ -38,6 +38,7 @@ if {$faults} {
 check_antennas -report_file $reports/antennas.txt
 
 set grid_check {}
+set port_check 1
 source flow/checks.tcl
 
 write_db $::env(OUT)

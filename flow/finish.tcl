@@ -11,6 +11,7 @@ global_connect
 check_placement -verbose
 
 set grid_check {}
+set port_check 1
 source flow/checks.tcl
 
 # Write the layout before extraction, which drops the router's patches

@@ -54,6 +54,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep M5 off each memory's pin column, so that every pin is entered on M4
+# from beside the memory. The router otherwise dropped from M6 straight
+# into two neighbouring pins, and the two M5 line ends it left there broke
+# the end-of-line rule beyond mending.
+set m5 [[ord::get_db_tech] findLayer M5]
+set margin [expr {int(0.1 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $memory_masters} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  odb::dbObstruction_create $block $m5 [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
+    [expr {$x_max + $margin}] [expr {$y_max + $margin}]
+}
+
 # Taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -21,6 +21,7 @@ global_route -end_incremental
 repair_antennas
 
 set grid_check {}
+set port_check 1
 source flow/checks.tcl
 
 estimate_parasitics -global_routing

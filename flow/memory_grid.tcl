@@ -6,8 +6,9 @@ set strap_pair 0.312
 foreach master $memory_masters {
   set lef [[ord::get_db] findMaster $master]
   set width [expr {[$lef getWidth] / double([$block getDbUnitsPerMicron])}]
-  set count [expr {int(($width - $pin_strip - 0.3 - $strap_pair) / $memory_strap_pitch) + 1}]
-  set east_first [expr {$width - $pin_strip - $strap_pair - ($count - 1) * $memory_strap_pitch}]
+  set pitch [dict get $memory_strap_pitch $master]
+  set count [expr {int(($width - $pin_strip - 0.3 - $strap_pair) / $pitch) + 1}]
+  set east_first [expr {$width - $pin_strip - $strap_pair - ($count - 1) * $pitch}]
   foreach {side orientations first} [list west {R0 MX} $pin_strip east {MY R180} $east_first] {
     set placed 0
     foreach inst [$block getInsts] {
@@ -20,7 +21,7 @@ foreach master $memory_masters {
     }
     define_pdn_grid -name ${master}_$side -voltage_domains CORE -macro -cells $master -orient $orientations \
       -halo [list $macro_halo [expr {$macro_halo - 0.5}] $macro_halo [expr {$macro_halo - 0.5}]]
-    add_pdn_stripe -grid ${master}_$side -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch \
+    add_pdn_stripe -grid ${master}_$side -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
       -offset $first -number_of_straps $count
     add_pdn_connect -grid ${master}_$side -layers {M4 M5}
     add_pdn_connect -grid ${master}_$side -layers {M5 M6}

@@ -122,9 +122,12 @@ foreach {clock chains} $scan_chains {
     set ordered [lrange $ordered $length end]
 
     # End the chain on a flip-flop that samples its own clock, so that no
-    # crossing reaches the scan-out port.
+    # crossing reaches the scan-out port, and that has a synchronous reset,
+    # so that the port is known after reset. Synthesis names such a register
+    # after its cell type, $_SDFF.
     for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
-      if {![samples_other_clock [lindex $members $index]]} {
+      set inst [lindex $members $index]
+      if {![samples_other_clock $inst] && [string match {*$_SDFF*} [$inst getName]]} {
         break
       }
     }

@@ -16,11 +16,15 @@ set edge_margin 0.96
 set strap_pitch 5.4
 set m5_offset 0.3
 set m6_offset 0.513
-set memory_strap_pitch 1.0
+
+# M5 strap pitch over each memory. The profile memory draws more than a state
+# memory on a third of its area, so its straps stand twice as dense.
+set memory_strap_pitch [dict create $state_master 1.0 $profile_master 0.5]
 
 # Placement
 set place_density 0.68
 set tap_distance 25
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Scan chains by clock, none through a synchronizer
 set synchronizer_modules {sync_2ff reset_sync}

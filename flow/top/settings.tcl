@@ -23,7 +23,7 @@ set m7_pitch 5.4
 set m7_offset 1.0
 set mesh_width 2.0
 set mesh_pitch 6.25
-set memory_strap_pitch 1.0
+set memory_strap_pitch [dict create $state_master 1.0]
 
 # Bumps
 set bump_pitch 50.0
@@ -34,6 +34,7 @@ set source_size 1.6
 # Placement
 set place_density 0.6
 set tap_distance 25
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Scan chains by clock, none through a synchronizer
 set synchronizer_modules {sync_2ff reset_sync}
