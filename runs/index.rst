@@ -17,7 +17,13 @@ r03  voq_engine   route        5eda03a           +32 / +119   0          +18 / +
 r04  voq_engine   route IR     5eda03a           n/a          n/a        n/a        n/a       n/a   240.2 x 198.7
 r05  voq_pipe     route        POOL_COUNT 20     +37 / +221   0          +18 / +15  0         0     109.3 x 73.4
 r05  voq_engine   route        POOL_COUNT 20     +32 / +187   0          +18 / +21  0         0     240.2 x 198.7
+r06  voq_pipe     sign-off     a0f65aa           +44.6 / +208 0          +16.3      0         0     109.3 x 73.4
+r07  voq_pipe     sign-off*    ba6c1f6           +50.2        0          +15.0      0         0     109.3 x 73.4
+r07  voq_engine   sign-off*    ba6c1f6           +29.3        0          +13.1      1 edge    0     240.2 x 198.7
+r07  flat         flat timing  ba6c1f6           +31.1 / n/a  0          +16.9      n/a       n/a   n/a
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
-Run r05 is at the commit that sets ``POOL_COUNT`` to 20. DRC here is the
+Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
+star are the sign-off command's ``slack`` check alone, not a whole run; the
+top's figure is on the partition's views. DRC here is the
 router's own count; the kit's deck runs only in sign-off.

@@ -19,50 +19,56 @@ provide. `doc/design_review.rst` records the review of the plan.
 The design is not signed off. Both levels are synthesized, placed, routed and
 streamed to GDS at full size by the flow in this repository, with the clock at
 1.0 GHz from the first run. The partition has had one whole sign-off run
-(`runs/r06_pipe_signoff.rst`): timing in both modes at SS, TT and FF, routing,
-DRC, LVS, coverage, clocks and power passed, and the items in
-`signoff/pending` are open. The top has not yet had a whole sign-off run.
+(`runs/r06_pipe_signoff.rst`); the failures that run found in the flow are
+fixed and were checked again by single sign-off checks (`runs/r07_pipe_fixes.rst`).
+The top has not yet had a whole sign-off run. Figures below come from commit
+ba6c1f6 and the runs named.
 
 Closed:
 - the specification, interface, integration notes and review table (`doc/`);
 - the RTL of both levels, with `POOL_COUNT` set to 20;
 - the testbench: all twelve runs pass on the RTL, the virus run gives 4.0
   updates per cycle, and the uncontended enqueue-to-cell latency is 13 cycles;
-- the flow to routed GDS for both levels, meeting the flow's own setup and hold
-  at SS and FF, and the floorplan and scan check;
-- scan shift through every chain of both levels, in simulation.
+- the flow to routed GDS for both levels; sign-off `slack` passes at both
+  levels in both modes at SS, TT and FF, and `electrical` at both levels;
+- the partition's static IR at the virus power (0.44% against 0.6%);
+- flat timing, insertion delay, skew and SLVT share across both levels, the
+  floorplan and scan check, scan shift through every chain, and the four-state
+  reset simulation of the RTL and of the routed top.
 
 Open (each with its figure in `signoff/pending` or below):
 - mutants at both levels (pipe 23 of 30 and 12 of 20, top 25 of 30);
-- the partition's IR (0.67% against 0.6%) and its port buffers;
-- gate-level simulation, which trips the RTL's own assertions before reset;
-- the four-state reset simulation of the routed top, where scan outputs of two
-  chains per pipe stay unknown in functional mode;
-- the top's whole sign-off, its IR at the virus power (the partition draws
-  89 mW in the virus run, twice the flow's estimate), flat timing, insertion
-  delay and skew;
+- gate-level simulation, which trips the RTL's own assertions in the first
+  cycle from a random start, before the reset synchronizers have acted;
+- the top's whole sign-off, including its IR at the virus power: the partition
+  draws 89 mW in the virus run, twice the flow's estimate of run r04;
+- the `record` check, which needs a clean whole run first;
 - RTL freeze, which has not been declared.
+
+The locked size limits read 48,000 cells for the partition and 36,000 for the
+top, twice the requirements' 24,000 and 18,000. The size check only bounds the
+netlist from above, so both levels pass it; the difference is noted here, not
+worked round.
 
 ## Targets
 
-Figures are from commit a0f65aa unless a run is named. "Flow" means the
-flow's own report; "sign-off" means the sign-off command's.
+"Flow" means the flow's own report; "sign-off" means the sign-off command's.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at least 4.0 updates per cycle | 4.0 | virus run, testbench |
 | Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench |
-| Core clock, setup uncertainty 30 ps | 1.0 GHz at SS | pipe +44.6 ps (sign-off), top +31.6 ps (flow) | r06, r05 |
-| Fabric clock, setup uncertainty 38 ps | 800 MHz at SS | pipe +208 ps shift, top +187 ps (flow) | r06, r05 |
-| Hold, uncertainty 8 ps | at SS and FF | pipe +16.3 ps (sign-off), top +18.3 ps (flow) | r06, r05 |
-| Insertion delay | at most 595 ps flat | about 360 ps partition registers, 398 ps top late maximum (flow) | r03 |
-| Skew | at most 100 ps | pipe 18.9 ps (sign-off); flat not yet measured | r06 |
-| SLVT share | at most 28% of cells | pipe 1.3%, top 5.9% (flow, fill counted) | r05 |
-| Starting utilization | 52% | pipe 52.5% | r01 |
-| Static IR, partition | at most 0.6% | 0.671% VDD, 0.653% VSS (sign-off, virus) | r06 |
-| Static IR, top | at most 1.8% | 1.25% VDD, 1.18% VSS (flow estimate at 195 mW) | r04 |
-| Partition size | about 24,000 cells | 12,177 | r06 |
-| Top size | about 18,000 cells | 17,907 at 20 pools | r05 |
+| Core clock, setup uncertainty 30 ps | 1.0 GHz at SS | pipe +50.2 ps, top +29.3 ps (sign-off `slack`); flat +31.1 ps | r07 |
+| Fabric clock, setup uncertainty 38 ps | 800 MHz at SS | met with over 180 ps at both levels (flow) | r05 |
+| Hold, uncertainty 8 ps | at SS and FF | pipe +15.0 ps, top +13.1 ps (sign-off `slack`); flat +16.9 ps | r07 |
+| Insertion delay | at most 595 ps flat | 446.9 ps core, 337.6 ps fabric | r07 |
+| Skew | at most 100 ps flat | 87.0 ps core, 31.3 ps fabric | r07 |
+| SLVT share | at most 28% of cells | 1.5% pipe, 7.7% top, 3.5% block | r07 |
+| Starting utilization | 52% | 51.8% partition | r07 |
+| Static IR, partition | at most 0.6% | 0.440% VDD, 0.431% VSS (sign-off, virus) | r07 |
+| Static IR, top | at most 1.8% | 1.25% VDD, 1.18% VSS (flow estimate at 195 mW, not the virus power) | r04 |
+| Partition size | about 24,000 cells | 12,185 synthesized | r06 |
+| Top size | about 18,000 cells | 17,907 synthesized at 20 pools | r05 |
 
 The register files have typical-only timing and no power data, so every figure
 that touches them is an estimate.
