@@ -14,7 +14,7 @@ Plan review
 #  Severity Failing case                                           Fix                                                    Covered by
 == ======== ====================================================== ====================================================== ==========================================
 1  high     Four pipes cross watermarks for one destination every  Events of all pipes for one row are applied in one     ``virus`` (``updates_per_cycle``),
-            cycle: four events a cycle reach one status row, the   read-modify-write; pipe event queues coalesce per      ``incast``, ``credit``
+            cycle: four events a cycle reach one status row, the   read-modify-write; pipe event queues coalesce per      ``incast``, ``credits``
             table takes one update per bank per cycle, the event   VOQ; a full packer marks the destination dirty, so
             queues fill and issue falls to about one update a      fabric backpressure never stops the pipes; the virus
             cycle. Lost fabric credits stop every pipe the same    window is at least 5,000 cycles.
@@ -22,18 +22,18 @@ Plan review
 2  high     ``adm_ready`` low for six cycles: the result queue     The arbiter issues only with a result credit; the      ``stalls``; assertion that no queue is
             fills while five issued operations still have to       credit loop is seven cycles, and the queue holds       written when full
             write it, and nothing after issue can stall.           eight results.
-3  high     A profile written over AHB while a pipe reads that     The whole profile is staged and committed by a         ``profile``
+3  high     A profile written over AHB while a pipe reads that     The whole profile is staged and committed by a         ``config``
             row on the other clock: a read sees half a profile,    four-phase handshake; reads of the row take the held
             or the choice of old or new depends on clock phase.    register until the memory is written; the window is
                                                                    stated.
-4  medium   A watermark lowered while a VOQ stays in one range:    The entry stores the last reported level; a watermark  ``watermark``
+4  medium   A watermark lowered while a VOQ stays in one range:    The entry stores the last reported level; a watermark  ``config``
             old and new codes agree, so no event is sent.          write sweeps every VOQ.
 5  high     One change waits a flush time in the packer and        The packer closes a cell in the first cycle without a  ``latency_cycles`` figure of the
-            leaves after more than 15 cycles.                      further status; the budget is 14 cycles.               ``forward`` run
+            leaves after more than 15 cycles.                      further status; the budget is 14 cycles.               ``directed`` run
 6  high     A core reset alone with the fabric interface running:  The flow-status receiver shares ``core_rst_n``; after  ``core_reset``
             the credit count is wrong and the fabric keeps stale   reset the credit count is loaded from ``FS_CREDITS``
             levels.                                                and every destination's status is sent once.
-7  high     An AHB write in the first cycle after                  The address phase is captured without reset and its    ``ahb``, ``fabric_reset``,
+7  high     An AHB write in the first cycle after                  The address phase is captured without reset and its    ``directed``, ``fabric_reset``,
             ``fabric_rst_n`` rises is lost; a descriptor           data phase waits; every valid and ready output is      ``core_reset``
             handshake completes while the pipe resets.             gated by the asynchronously asserted reset.
 8  medium   Shift-mode case analysis stops the timer at every      The flow's constraints leave ``scan_en`` and           sign-off timing in ``shift`` at every
@@ -53,23 +53,23 @@ Second reading
 == ======== ====================================================== ====================================================== ==========================================
 #  Severity Failing case                                           Fix                                                    Covered by
 == ======== ====================================================== ====================================================== ==========================================
-11 high     Packet A stays on chip, packet B spills; dequeuing A   The admission result returns the DRAM bit and pool;    ``random``, ``profile`` (pool levels
-            with one DRAM flag per VOQ subtracts from the pool,    the dequeue descriptor carries them back, and only     checked over AHB)
+11 high     Packet A stays on chip, packet B spills; dequeuing A   The admission result returns the DRAM bit and pool;    ``directed`` (case 11, pool levels
+            with one DRAM flag per VOQ subtracts from the pool,    the dequeue descriptor carries them back, and only     read over AHB)
             and a moved profile sends the bytes to the wrong       they set the negative delta.
             pool.
-12 high     Alternating enqueues to empty VOQs and dequeues of     Issue never waits for events: a full event queue       ``events``
+12 high     Alternating enqueues to empty VOQs and dequeues of     Issue never waits for events: a full event queue       ``flood`` (case 12)
             single packets change a code at every operation: four  marks the VOQ pending, and pending VOQs are refreshed
             events a cycle to different rows, twice what the       in idle issue slots. Under a sustained rate above two
             table absorbs, and the pipes stall at two updates a    rows per cycle the deferred statuses wait for idle
             cycle.                                                 slots; throughput stays at four.
-13 high     A fabric reset alone after an odd number of commits    Staging registers have no reset; the commit uses a     ``fabric_reset``
+13 high     A fabric reset alone after an odd number of commits    Staging registers have no reset; the commit uses a     ``fabric_reset`` (case 13)
             returns the toggle to 0, which the pipes take as a     four-phase handshake whose levels return to zero on
             commit of row 0 from cleared registers.                either reset; an open bypass is finished or dropped
                                                                    whole.
-14 medium   With weight 1/512 the 13-bit average never moves:      The EWMA step adds random bits below the unit before   ``random`` (model checks every average
-            each step truncates to zero, so WRED never acts.       truncation, with the LFSR as source, so its expected   through the WRED outcomes)
+14 medium   With weight 1/512 the 13-bit average never moves:      The EWMA step adds random bits below the unit before   ``forward`` (case 14, the model checks
+            each step truncates to zero, so WRED never acts.       truncation, with the LFSR as source, so its expected   every average at weight 1/512)
                                                                    value is exact.
-15 medium   A write's address phase is captured and                The address-phase valid flag is cleared                ``fabric_reset``
+15 medium   A write's address phase is captured and                The address-phase valid flag is cleared                ``fabric_reset`` (case 15)
             ``fabric_rst_n`` falls in its data phase; after        asynchronously by the raw reset; a transfer captured
             release the old write completes with new data.         after the reset ends is still taken.
 == ======== ====================================================== ====================================================== ==========================================
