@@ -22,13 +22,15 @@ streamed to GDS at full size by the flow in this repository, with the clock at
 (`runs/r06_pipe_signoff.rst`); the failures that run found in the flow are
 fixed and were checked again by single sign-off checks (`runs/r07_pipe_fixes.rst`).
 The top has not yet had a whole sign-off run. Figures below come from commit
-ba6c1f6 and the runs named.
+ba6c1f6 and the runs named; mutant scores are
+from the CI run of commit e05325f.
 
 Closed:
 - the specification, interface, integration notes and review table (`doc/`);
 - the RTL of both levels, with `POOL_COUNT` set to 20;
-- the testbench: all twelve runs pass on the RTL, the virus run gives 4.0
-  updates per cycle, and the uncontended enqueue-to-cell latency is 13 cycles;
+- the testbench: all twelve runs pass on the RTL in 29.5 s, the virus run gives
+  4.0 updates per cycle, the uncontended enqueue-to-cell latency is exactly
+  13 cycles, and each case of the design review has its check;
 - the flow to routed GDS for both levels; sign-off `slack` passes at both
   levels in both modes at SS, TT and FF, and `electrical` at both levels;
 - the partition's static IR at the virus power (0.44% against 0.6%);
@@ -36,8 +38,13 @@ Closed:
   floorplan and scan check, scan shift through every chain, and the four-state
   reset simulation of the RTL and of the routed top.
 
+Mutants pass at both levels: the partition's draw catches 30 of 30 and 17 of
+20 in control logic, the top's 29 of 30 and 17 of 20. The survivors are a
+state memory's read enable stuck at 1 while idle, which changes no output, a
+wrong pending bit set when an event is lost in pipes 1 and 3, a reset value of
+the pending scan pointer, and the end of the memory clear after reset.
+
 Open (each with its figure in `signoff/pending` or below):
-- mutants at both levels (pipe 23 of 30 and 12 of 20, top 25 of 30);
 - gate-level simulation, which trips the RTL's own assertions in the first
   cycle from a random start, before the reset synchronizers have acted;
 - the top's whole sign-off, including its IR at the virus power: the partition
