@@ -317,3 +317,23 @@ top-ir: top-bumps $(BUILD)/pipe/reports/ir_power.txt $(BUILD)/top/$(IR_STAGE).od
 
 # Scan shift and reset simulations
 include scripts/checks.mk
+
+# Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
+# partition and then on the top, and the project's own checks. Every step runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF ?= signoff
+OWN_CHECKS = flat-timing slvt-share scan-shift reset-sim pipe-check-floorplan top-check-floorplan
+
+.PHONY: signoff signoff-layout
+signoff-layout: pipe-gds pipe-views pipe-picture top-gds top-bumps top-picture
+
+signoff: signoff-layout
+	@failed=""; \
+	$(SIGNOFF) run signoff/voq_pipe.toml -j $(THREADS) || failed="$$failed voq_pipe"; \
+	$(SIGNOFF) run signoff/voq_engine.toml -j $(THREADS) || failed="$$failed voq_engine"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every level and every own check ran without a failure"

@@ -71,3 +71,38 @@ names = [
   "p3_deq_data[58]", "p3_deq_data[59]", "p3_deq_data[60]", "p3_deq_data[61]", "p3_deq_data[62]", "p3_deq_data[63]",
 ]
 reason = "descriptor bits 63:49 are reserved and ignored, as the interface document states"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["u_ahb_regs.address_valid_q"]
+reason = "the AHB address-phase flag is cleared asynchronously by the raw fabric reset and set only by a bus transfer on fabric_clk, so its release can't meet a set; the bench checks an access in the first cycle after the reset ends"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_n_out", "u_cfg_bridge.u_core_reset_fabric.meta", "u_cfg_bridge.u_core_reset_fabric.rst_n_out"]
+reason = "the raw core reset reaches only its reset synchronizers, one in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.meta", "u_fabric_reset.rst_n_out", "u_cfg_bridge.u_fabric_reset_core.meta", "u_cfg_bridge.u_fabric_reset_core.rst_n_out"]
+reason = "the raw fabric reset reaches only its reset synchronizers, one in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_q", "u_cfg_bridge.ack_q", "u_cfg_bridge.core_ready_q"]
+reason = "four-phase request and acknowledge of the configuration bridge, and the level that tells the fabric side that the core side is ready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_data_q", "u_cfg_bridge.held_index_q", "u_cfg_bridge.held_kind_q"]
+reason = "the held register value, index and kind are loaded before the request rises and kept until the acknowledge returns, and the core side takes them only in the cycle that the synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pool_counters.snapshot_q"]
+to = ["u_ahb_regs.hrdata_q"]
+reason = "the pool level snapshot is loaded before the acknowledge rises and kept until the next request, and the fabric side reads it only once the synchronized acknowledge is seen"
