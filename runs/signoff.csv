@@ -1,0 +1,18 @@
+name,figure,value
+voq_pipe,bench_latency_cycles,13
+voq_pipe,bench_updates_per_cycle,4
+voq_pipe,bench_virus_end_ns,8261
+voq_pipe,bench_virus_start_ns,2211
+voq_pipe,cell_area_um2,2279.42
+voq_pipe,core_area_um2,4683.56
+voq_pipe,die_area_um2,8026.7
+voq_pipe,excepted_endpoints,208
+voq_pipe,exceptions,10
+voq_pipe,hold_slack_ns,0.014955
+voq_pipe,max_delays_ns,1
+voq_pipe,period_ns,1
+voq_pipe,power_mw,89.9445
+voq_pipe,setup_slack_ns,0.050206
+voq_pipe,synth_cells,12196
+voq_pipe,timed_endpoints,13848
+voq_pipe,wire_length_um,118993
