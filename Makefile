@@ -153,7 +153,7 @@ $(foreach level,pipe top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(l
 # Partition views: abstract and one timing model per corner, each in a session of its own
 PIPE_VIEWS = $(BUILD)/pipe/views/voq_pipe.lef $(foreach corner,SS TT FF,$(BUILD)/pipe/views/voq_pipe_$(corner).lib)
 
-$(BUILD)/pipe/views/voq_pipe_%.lib: $(BUILD)/pipe/11_finish.odb flow/views.tcl flow/pipe/voq_pipe_views.sdc $(LAYOUT_HOOKS)
+$(BUILD)/pipe/views/voq_pipe_%.lib: $(BUILD)/pipe/11_finish.odb flow/views.tcl flow/pin_wires.tcl flow/pipe/voq_pipe_views.sdc $(LAYOUT_HOOKS)
 	@mkdir -p $(@D)
 	@echo "timing view of voq_pipe at $*"
 	@LEVEL=pipe TOP=voq_pipe SDC=flow/pipe/voq_pipe_views.sdc BUILD_DIR=$(BUILD)/pipe CORNER=$* TREE_BUILT=1 \

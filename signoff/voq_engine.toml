@@ -45,32 +45,25 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 committed = "flow/top/bumps.toml"
 built = "build/top/bumps.toml"
 
-# Reserved descriptor bits
+# AHB-Lite bits that the register window ignores
 [[allow]]
 what = "unread_input"
 names = [
-  "p0_enq_data[49]", "p0_enq_data[50]", "p0_enq_data[51]", "p0_enq_data[52]", "p0_enq_data[53]", "p0_enq_data[54]",
-  "p0_enq_data[55]", "p0_enq_data[56]", "p0_enq_data[57]", "p0_enq_data[58]", "p0_enq_data[59]", "p0_enq_data[60]",
-  "p0_enq_data[61]", "p0_enq_data[62]", "p0_enq_data[63]", "p0_deq_data[49]", "p0_deq_data[50]", "p0_deq_data[51]",
-  "p0_deq_data[52]", "p0_deq_data[53]", "p0_deq_data[54]", "p0_deq_data[55]", "p0_deq_data[56]", "p0_deq_data[57]",
-  "p0_deq_data[58]", "p0_deq_data[59]", "p0_deq_data[60]", "p0_deq_data[61]", "p0_deq_data[62]", "p0_deq_data[63]",
-  "p1_enq_data[49]", "p1_enq_data[50]", "p1_enq_data[51]", "p1_enq_data[52]", "p1_enq_data[53]", "p1_enq_data[54]",
-  "p1_enq_data[55]", "p1_enq_data[56]", "p1_enq_data[57]", "p1_enq_data[58]", "p1_enq_data[59]", "p1_enq_data[60]",
-  "p1_enq_data[61]", "p1_enq_data[62]", "p1_enq_data[63]", "p1_deq_data[49]", "p1_deq_data[50]", "p1_deq_data[51]",
-  "p1_deq_data[52]", "p1_deq_data[53]", "p1_deq_data[54]", "p1_deq_data[55]", "p1_deq_data[56]", "p1_deq_data[57]",
-  "p1_deq_data[58]", "p1_deq_data[59]", "p1_deq_data[60]", "p1_deq_data[61]", "p1_deq_data[62]", "p1_deq_data[63]",
-  "p2_enq_data[49]", "p2_enq_data[50]", "p2_enq_data[51]", "p2_enq_data[52]", "p2_enq_data[53]", "p2_enq_data[54]",
-  "p2_enq_data[55]", "p2_enq_data[56]", "p2_enq_data[57]", "p2_enq_data[58]", "p2_enq_data[59]", "p2_enq_data[60]",
-  "p2_enq_data[61]", "p2_enq_data[62]", "p2_enq_data[63]", "p2_deq_data[49]", "p2_deq_data[50]", "p2_deq_data[51]",
-  "p2_deq_data[52]", "p2_deq_data[53]", "p2_deq_data[54]", "p2_deq_data[55]", "p2_deq_data[56]", "p2_deq_data[57]",
-  "p2_deq_data[58]", "p2_deq_data[59]", "p2_deq_data[60]", "p2_deq_data[61]", "p2_deq_data[62]", "p2_deq_data[63]",
-  "p3_enq_data[49]", "p3_enq_data[50]", "p3_enq_data[51]", "p3_enq_data[52]", "p3_enq_data[53]", "p3_enq_data[54]",
-  "p3_enq_data[55]", "p3_enq_data[56]", "p3_enq_data[57]", "p3_enq_data[58]", "p3_enq_data[59]", "p3_enq_data[60]",
-  "p3_enq_data[61]", "p3_enq_data[62]", "p3_enq_data[63]", "p3_deq_data[49]", "p3_deq_data[50]", "p3_deq_data[51]",
-  "p3_deq_data[52]", "p3_deq_data[53]", "p3_deq_data[54]", "p3_deq_data[55]", "p3_deq_data[56]", "p3_deq_data[57]",
-  "p3_deq_data[58]", "p3_deq_data[59]", "p3_deq_data[60]", "p3_deq_data[61]", "p3_deq_data[62]", "p3_deq_data[63]",
+  "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+  "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+  "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+  "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]",
 ]
-reason = "descriptor bits 63:49 are reserved and ignored, as the interface document states"
+reason = "the block decodes only ahb_haddr[11:0] of the 4 KB window that ahb_hsel selects, and treats SEQ like NONSEQ and BUSY like IDLE, so ahb_htrans[0] is not needed, as the interface document states"
+
+# Reserved bits of the flow-status cell
+[[allow]]
+what = "constant_output"
+names = [
+  "fs_data[244]", "fs_data[245]", "fs_data[246]", "fs_data[247]", "fs_data[248]", "fs_data[249]",
+  "fs_data[250]", "fs_data[251]", "fs_data[252]", "fs_data[253]", "fs_data[254]", "fs_data[255]",
+]
+reason = "bits 255:244 of a flow-status cell are reserved and always 0, as the interface document states"
 
 # Clock-domain crossings
 [[crossing]]

@@ -65,8 +65,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: the M7 straps land on their M6 pins
+# Partitions: dense M7 straps over each partition land on its M6 pins and
+# carry its current north and south beside M9. M8 and M9 are at their widest
+# already, so this is the layer left to lower the drop over the partitions,
+# which draw most of the power.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -grid_over_pg_pins
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $partition_m7_spacing -pitch $partition_m7_pitch \
+  -offset $partition_m7_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 source flow/memory_grid.tcl

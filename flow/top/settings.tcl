@@ -21,6 +21,9 @@ set m7_width 0.544
 set m7_spacing 0.544
 set m7_pitch 5.4
 set m7_offset 1.0
+set partition_m7_spacing 0.128
+set partition_m7_pitch 1.344
+set partition_m7_offset 0.6
 set mesh_width 2.0
 set mesh_pitch 6.25
 set memory_strap_pitch [dict create $state_master 1.0]
@@ -28,7 +31,7 @@ set memory_strap_pitch [dict create $state_master 1.0]
 # Bumps
 set bump_pitch 50.0
 set bump_size 16.0
-set source_rows 5
+set source_rows 9
 set source_size 1.6
 
 # Placement
