@@ -186,10 +186,12 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py
 
 $(BUILD)/top/final.gds: $(BUILD)/pipe/final.gds
 
-# Picture of the routed layout
+# Picture of the routed layout, about 1,000 pixels wide
+pipe_PICTURE_RESOLUTION = 0.08
+top_PICTURE_RESOLUTION = 0.3
 $(BUILD)/%/layout.png: $(BUILD)/%/final.def flow/picture.tcl
 	@echo "picture of $*"
-	@QT_QPA_PLATFORM=offscreen LEFS="$($*_LEFS)" DEF=$< OUT=$(abspath $@) RESOLUTION=0.08 \
+	@QT_QPA_PLATFORM=offscreen LEFS="$($*_LEFS)" DEF=$< OUT=$(abspath $@) RESOLUTION=$($*_PICTURE_RESOLUTION) \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 
 .PHONY: pipe-gds top-gds pipe-picture top-picture
@@ -291,7 +293,9 @@ top-bumps: $(BUILD)/top/3_power.odb flow/bump_sources.tcl
 	@if ! cmp -s $(BUILD)/top/bumps.toml flow/top/bumps.toml; then \
 	  cp $(BUILD)/top/bumps.toml flow/top/bumps.toml; echo "flow/top/bumps.toml changed"; fi
 
-# Static IR drop at the stated activity, memories at the specification's figures
+# Static IR drop at the stated activity, memories at the specification's figures.
+# PARTITION_MW sets each partition's power at the top, such as the virus run's
+# figure from the partition's sign-off; the flow's own estimate is the default.
 IR_STAGE ?= 11_finish
 pipe_IR_LIBS = $(LIBS_TT)
 top_IR_LIBS = $(LIBS_TT) $(BUILD)/pipe/views/voq_pipe_TT.lib
@@ -310,7 +314,7 @@ $(BUILD)/pipe/reports/ir_power.txt: $(BUILD)/pipe/$(IR_STAGE).odb flow/ir.tcl fl
 top-ir: top-bumps $(BUILD)/pipe/reports/ir_power.txt $(BUILD)/top/$(IR_STAGE).odb $(BUILD)/pipe/views/voq_pipe_TT.lib
 	@echo "IR drop of voq_engine"
 	@LEVEL=top TOP=voq_engine SDC=$(top_LAYOUT_SDC) BUILD_DIR=$(BUILD)/top IN=$(BUILD)/top/$(IR_STAGE).odb TREE_BUILT=1 \
-	  SOURCES=$(BUILD)/top/bumps.toml PARTITION_POWER=$(BUILD)/pipe/reports/ir_power.txt \
+	  SOURCES=$(BUILD)/top/bumps.toml PARTITION_POWER=$(BUILD)/pipe/reports/ir_power.txt PARTITION_MW=$(PARTITION_MW) \
 	  LIBS="$(top_IR_LIBS)" LEFS="$(top_LEFS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) \
 	  $(call run_layout,flow/ir.tcl,$(BUILD)/top/ir.log)
 	@grep -E "^power at" $(BUILD)/top/ir.log; cat $(BUILD)/top/reports/ir_hot_spots.txt

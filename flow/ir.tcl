@@ -22,7 +22,9 @@ set power(partitions) 0.0
 
 # Memories at the specification's estimates, partitions at their own figure
 set partition_power 0.0
-if {[info exists ::env(PARTITION_POWER)]} {
+if {[info exists ::env(PARTITION_MW)] && $::env(PARTITION_MW) ne ""} {
+  set partition_power [expr {$::env(PARTITION_MW) / 1e3}]
+} elseif {[info exists ::env(PARTITION_POWER)]} {
   set file [open $::env(PARTITION_POWER)]
   set partition_power [expr {[dict get [read $file] total_mw] / 1e3}]
   close $file
