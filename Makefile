@@ -187,7 +187,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py
 $(BUILD)/top/final.gds: $(BUILD)/pipe/final.gds
 
 # Picture of the routed layout, about 1,000 pixels wide
-pipe_PICTURE_RESOLUTION = 0.08
+pipe_PICTURE_RESOLUTION = 0.12
 top_PICTURE_RESOLUTION = 0.3
 $(BUILD)/%/layout.png: $(BUILD)/%/final.def flow/picture.tcl
 	@echo "picture of $*"

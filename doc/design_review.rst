@@ -40,10 +40,10 @@ Plan review
             clock gate, so shift hold is never repaired.           ``test_mode`` free; only the sign-off modes hold       corner
                                                                    them.
 9  high     The macros alone draw 142 mW on about 0.053 mm2; an    The drop is split 0.6% to the partition and 1.8% to    IR at both levels from the ``virus``
-            equal split of the IR budget leaves the top short.     the top; several source points per bump; wide M8 and   activity; early top IR on the first
-                                                                   M9 straps.                                             floorplan
+            equal split of the IR budget leaves the top short.     the top; several source points per bump; wide M8 and   activity (runs r08, r09); early top IR
+                                                                   M9 straps.                                             on the first floorplan (run r02)
 10 medium   A 30 um spine turns the status-table macros to R90,    The macros stand upright in a spine of about 40 um.    floorplan check; sign-off ``macros``
-            whose M4 supply stripes then run parallel to the M5                                                           and ``grid`` at the top
+            whose M4 supply stripes then run parallel to the M5                                                           and ``grid`` at the top (run r10)
             straps.
 == ======== ====================================================== ====================================================== ==========================================
 

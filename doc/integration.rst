@@ -55,8 +55,19 @@ VDD and VSS come from a bump array at 50 um pitch, the two rails alternating in
 a checkerboard, onto the top's M9 and M8 mesh. The static IR budget of 3% per
 rail at 1.25 times virus power is shared between the levels: 0.6% for each
 partition and 1.8% for the top, at virus power, which together give 2.4%.
-Memory power in all IR figures is an estimate (4 mW per 128x64 and 1.5 mW per
-32x46 memory at 1.0 GHz), because the kit's register files have no power data.
+Memory power in all IR figures is an estimate, because the kit's register
+files have no real power data. The specification's figures are 4 mW per 128x64
+and 1.5 mW per 32x46 memory at 1.0 GHz. The sign-off figures add these to the
+placeholder figure of the register files' Liberty view, so they count about
+9.4 mW for each 128x64 memory, 89.9 mW for each partition and 384.9 mW for the
+block in the virus run, and lie on the high side.
+
+Each partition's supply comes in on M6 pins over its whole area. The top lays
+M7 strap pairs over each partition at a 1.344 um pitch onto those pins, and a
+coarser M7 pattern over the spine and channels, under the M8 and M9 mesh.
+
+The partition's abstract obstructs M4 and M6 over its M5 signal pins, so the
+level above must reach each pin on M5 from outside the partition's edge.
 
 Test
 ----

@@ -21,9 +21,19 @@ r06  voq_pipe     sign-off     a0f65aa           +44.6 / +208 0          +16.3  
 r07  voq_pipe     sign-off*    ba6c1f6           +50.2        0          +15.0      0         0     109.3 x 73.4
 r07  voq_engine   sign-off*    ba6c1f6           +29.3        0          +13.1      1 edge    0     240.2 x 198.7
 r07  flat         flat timing  ba6c1f6           +31.1 / n/a  0          +16.9      n/a       n/a   n/a
+r08  voq_pipe     sign-off     ff6e17e           +50.2        0          +15.0      0         0     109.3 x 73.4
+r09  voq_engine   sign-off     7bedf17           +29.3        0          +13.1      1,162 *   0     240.2 x 198.7
+r10  voq_engine   sign-off     fb2a620           +36.3        0          +19.2      0         28    240.2 x 198.7
+r10  voq_engine   sign-off     f9adb31           +37.1        0          +16.8      0         0      240.2 x 198.7
+r10  flat         flat timing  f9adb31           +36.3 / +180 0          +16.9      n/a       n/a   n/a
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
 star are the sign-off command's ``slack`` check alone, not a whole run; the
-top's figure is on the partition's views. DRC here is the
-router's own count; the kit's deck runs only in sign-off.
+top's figure is on the partition's views. DRC here is the router's own count
+until run r07; from run r08 on, rows named sign-off are whole sign-off runs,
+their slack is the sign-off command's (setup at SS, hold at FF, the top on the
+partition's views), the overflow column gives the sign-off router checker's
+markers (starred where they were not overflow but keepout faults), and DRC is
+the kit's deck. ``runs/signoff.csv`` holds the figures of the last recorded
+run of each level, written by ``signoff run --record``.

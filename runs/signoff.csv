@@ -1,4 +1,21 @@
 name,figure,value
+voq_engine,bench_latency_cycles,13
+voq_engine,bench_updates_per_cycle,4
+voq_engine,bench_virus_end_ns,8261
+voq_engine,bench_virus_start_ns,2211
+voq_engine,cell_area_um2,3866.51
+voq_engine,core_area_um2,47731
+voq_engine,die_area_um2,47731
+voq_engine,excepted_endpoints,3124
+voq_engine,exceptions,10
+voq_engine,hold_slack_ns,0.016816
+voq_engine,max_delays_ns,1
+voq_engine,period_ns,1
+voq_engine,power_mw,385.015
+voq_engine,setup_slack_ns,0.037061
+voq_engine,synth_cells,17704
+voq_engine,timed_endpoints,18298
+voq_engine,wire_length_um,169527
 voq_pipe,bench_latency_cycles,13
 voq_pipe,bench_updates_per_cycle,4
 voq_pipe,bench_virus_end_ns,8261

@@ -8,7 +8,7 @@ merges their watermark events into 256-bit flow-status cells, keeps the shared
 DRAM-pool counters and holds the AHB-Lite registers. The block sustains four
 VOQ updates per core cycle.
 
-![Routed pipe partition](runs/pipe_layout.png)
+![Routed block: four partitions around the spine](runs/top_layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` lists what the chip must
@@ -16,41 +16,59 @@ provide. `doc/design_review.rst` records the review of the plan.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized, placed, routed and
-streamed to GDS at full size by the flow in this repository, with the clock at
-1.0 GHz from the first run. The partition has had one whole sign-off run
-(`runs/r06_pipe_signoff.rst`); the failures that run found in the flow are
-fixed and were checked again by single sign-off checks (`runs/r07_pipe_fixes.rst`).
-The top has not yet had a whole sign-off run. Figures below come from commit
-ba6c1f6 and the runs named; mutant scores are
-from the CI run of commit e05325f.
+RTL freeze is declared at commit a0f65aa, the last change to `rtl/`. From here
+a change to the RTL goes in as an ECO with its own sign-off configuration.
+
+The partition `voq_pipe` is signed off: its whole sign-off run ends in SIGNOFF
+PASS (run r08). The top `voq_engine` is signed off too: its whole run, timed
+on the partition's views and with the partition's passing run in place, ends
+in SIGNOFF PASS (run r10), and the project's own checks pass on the same
+layouts. The layouts are those of commit f9adb31, whose flow this commit
+keeps; each figure below names its run, and the run table is
+`runs/index.rst`.
 
 Closed:
-- the specification, interface, integration notes and review table (`doc/`);
-- the RTL of both levels, with `POOL_COUNT` set to 20;
-- the testbench: all twelve runs pass on the RTL in 29.5 s, the virus run gives
-  4.0 updates per cycle, the uncontended enqueue-to-cell latency is exactly
-  13 cycles, and each case of the design review has its check;
-- the flow to routed GDS for both levels; sign-off `slack` passes at both
-  levels in both modes at SS, TT and FF, and `electrical` at both levels;
-- the partition's static IR at the virus power (0.44% against 0.6%);
-- flat timing, insertion delay, skew and SLVT share across both levels, the
-  floorplan and scan check, scan shift through every chain, and the four-state
-  reset simulation of the RTL and of the routed top.
+- the specification, interface, integration notes and review table (`doc/`),
+  with every review case covered by a named test or run;
+- the RTL of both levels, with `POOL_COUNT` set to 20, frozen;
+- the testbench: all twelve runs pass on the RTL and on both levels'
+  synthesized and routed netlists from random starts; the virus run gives
+  4.0 updates per cycle and the uncontended latency is exactly 13 cycles;
+- coverage at sign-off: 99.1% of lines and 98.4% of branches in the partition,
+  99.5% and 98.7% at the top, with no exclusion; continuous integration runs it;
+- the flow to routed GDS for both levels, with scan, clock trees, fill and the
+  partition's views written one corner to a session;
+- static IR at the virus power: 0.440% in the partition and 1.37% at the top
+  (runs r08 to r10), with the hot spots recorded before and after;
+- the project's own checks: flat timing, insertion delay and skew, SLVT share,
+  the floorplan and scan check, scan shift through every chain and the
+  four-state reset simulation, each seen to fail on a bad input.
 
 Mutants pass at both levels: the partition's draw catches 30 of 30 and 17 of
-20 in control logic, the top's 29 of 30 and 17 of 20. The survivors are a
+20 in control logic, the top's 29 of 30 and 18 of 20. The survivors are a
 state memory's read enable stuck at 1 while idle, which changes no output, a
-wrong pending bit set when an event is lost in pipes 1 and 3, a reset value of
-the pending scan pointer, and the end of the memory clear after reset.
+wrong pending bit set when an event is lost, a reset value of the pending scan
+pointer, and the end of the memory clear after reset.
 
-Open (each with its figure in `signoff/pending` or below):
-- gate-level simulation, which trips the RTL's own assertions in the first
-  cycle from a random start, before the reset synchronizers have acted;
-- the top's whole sign-off, including its IR at the virus power: the partition
-  draws 89 mW in the virus run, twice the flow's estimate of run r04;
-- the `record` check, which needs a clean whole run first;
-- RTL freeze, which has not been declared.
+Open and known weaknesses:
+- the top's passing run was made with `--record`, which writes its figures
+  to `runs/signoff.csv` and so leaves the `record` comparison out; the
+  partition's passing run compared its figures;
+- `make signoff` has been run stage by stage from a clean build folder, not
+  yet in one call from a fresh checkout;
+- core-clock skew is 84.0 ps flat against 100 ps, the smallest margin of the
+  clock targets;
+- under a sustained status-change rate above two table rows per cycle,
+  deferred statuses wait for idle issue slots (the specification states the
+  rate);
+- the flow's own constraints drop setup from `scan_en` and `test_mode`, which
+  the sign-off modes hold constant, so a switch between shift and capture is
+  not timed;
+- the register files have typical-only timing and a placeholder power model.
+  Sign-off adds the specification's estimate (4 mW per 128x64, 1.5 mW per
+  32x46) to the Liberty figure, so each register file counts about 9.4 mW and
+  a partition 89.9 mW; with the specification's figures alone it would be about
+  41 mW. Every power and IR figure is therefore an estimate, on the high side.
 
 The locked size limits read 48,000 cells for the partition and 36,000 for the
 top, twice the requirements' 24,000 and 18,000. The size check only bounds the
@@ -60,25 +78,27 @@ worked round.
 ## Targets
 
 "Flow" means the flow's own report; "sign-off" means the sign-off command's.
+Flat figures come from `make flat-timing` on both levels' routed netlists.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at least 4.0 updates per cycle | 4.0 | virus run, testbench |
 | Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench |
-| Core clock, setup uncertainty 30 ps | 1.0 GHz at SS | pipe +50.2 ps, top +29.3 ps (sign-off `slack`); flat +31.1 ps | r07 |
-| Fabric clock, setup uncertainty 38 ps | 800 MHz at SS | met with over 180 ps at both levels (flow) | r05 |
-| Hold, uncertainty 8 ps | at SS and FF | pipe +15.0 ps, top +13.1 ps (sign-off `slack`); flat +16.9 ps | r07 |
-| Insertion delay | at most 595 ps flat | 446.9 ps core, 337.6 ps fabric | r07 |
-| Skew | at most 100 ps flat | 87.0 ps core, 31.3 ps fabric | r07 |
-| SLVT share | at most 28% of cells | 1.5% pipe, 7.7% top, 3.5% block | r07 |
-| Starting utilization | 52% | 51.8% partition | r07 |
-| Static IR, partition | at most 0.6% | 0.440% VDD, 0.431% VSS (sign-off, virus) | r07 |
-| Static IR, top | at most 1.8% | 1.25% VDD, 1.18% VSS (flow estimate at 195 mW, not the virus power) | r04 |
-| Partition size | about 24,000 cells | 12,185 synthesized | r06 |
-| Top size | about 18,000 cells | 17,907 synthesized at 20 pools | r05 |
+| Core clock, setup uncertainty 30 ps | 1.0 GHz at SS | pipe +50.2 ps, top +37.1 ps (sign-off); flat +36.3 ps | r08, r10 |
+| Fabric clock, setup uncertainty 38 ps | 800 MHz at SS | flat +180.4 ps at SS | r10 |
+| Hold, uncertainty 8 ps | at SS and FF | pipe +15.0 ps, top +16.8 ps (sign-off); flat +16.9 ps | r08, r10 |
+| Insertion delay | at most 595 ps flat | 442.0 ps core, 297.2 ps fabric | r10 |
+| Skew | at most 100 ps flat | 84.0 ps core, 25.7 ps fabric | r10 |
+| SLVT share | at most 28% of cells | 1.5% pipe, 7.4% top, 3.4% block | r10 |
+| Starting utilization | 52% | 51.8% partition | r08 |
+| Static IR, partition | at most 0.6% | 0.440% VDD, 0.431% VSS (sign-off, virus) | r08 |
+| Static IR, top | at most 1.8% | 1.37% VDD, 1.35% VSS (sign-off, virus, 384.9 mW) | r10 |
+| DRC, LVS | none beyond a stock block's | pipe 0 and clean; top 0 and clean | r08, r10 |
+| Partition size | about 24,000 cells | 12,196 synthesized, 15,270 placed | r08 |
+| Top size | about 18,000 cells | 17,704 synthesized at 20 pools, 30,184 placed | r10 |
 
-The register files have typical-only timing and no power data, so every figure
-that touches them is an estimate.
+The register files have typical-only timing and no real power data, so every
+figure that touches them is an estimate.
 
 ## Using the repository
 
@@ -91,10 +111,17 @@ The test command, which continuous integration runs, is:
 
     scripts/ci
 
-It runs the testbench and mutants of both levels through the sign-off command,
-takes the partition through placement, proves its placed netlist equal to the
-RTL, runs the early sign-off of both levels and the floorplan and scan check,
-and ends with a line `N passed, N failed`.
+It runs the testbench, mutants and coverage of both levels through the
+sign-off command, takes the partition through placement, proves its placed
+netlist equal to the RTL, runs the early sign-off of both levels and the
+floorplan and scan check, and ends with a line `N passed, N failed`.
+
+`make signoff` rebuilds both levels to GDS, with the partition's views and the
+top's bump sources, runs the whole sign-off of the partition and then of the
+top, and then the project's own checks (`make flat-timing slvt-share
+scan-shift reset-sim pipe-check-floorplan top-check-floorplan`). It takes
+about an hour on 15 cores. Each own check has a `-fails` target that runs it
+on a broken input and passes only if the check fails there.
 
 The flow is driven by make, one target per level and stage, each stage saving
 a database and a DEF under `build/` (for example `make pipe-place`,
