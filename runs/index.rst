@@ -26,6 +26,8 @@ r09  voq_engine   sign-off     7bedf17           +29.3        0          +13.1  
 r10  voq_engine   sign-off     fb2a620           +36.3        0          +19.2      0         28    240.2 x 198.7
 r10  voq_engine   sign-off     f9adb31           +37.1        0          +16.8      0         0      240.2 x 198.7
 r10  flat         flat timing  f9adb31           +36.3 / +180 0          +16.9      n/a       n/a   n/a
+r11  voq_pipe     make signoff 7cfc758           +50.2        0          +15.0      0         0     109.3 x 73.4
+r11  voq_engine   make signoff 7cfc758           +37.1        0          +16.8      0         0     240.2 x 198.7
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a

@@ -49,3 +49,12 @@ specification's estimate (4 mW for each 128x64, 1.5 mW for the 32x46), since
 the sign-off command adds the stated figure to what Liberty gives. With the
 specification's figures alone the partition would draw about 41 mW. Every
 power and IR figure that involves the register files is an estimate.
+
+What the passing run did not check in full, by its own notes: the kit's DRC
+deck ran on 36 of the partition's 96 windows (the draw of the default seed; two further draws, ``--only drc --seed 2`` and ``--seed 3``, passed too);
+LVS traced the GDS's metal and vias to the cells' pins, since the kit has no
+LVS deck, and extracted no device; the ``rtl`` check settled 8 of its 10,556
+compare points (bits of ``u_wred.slope_floor_e4``) by 20,000 random cycles
+rather than by proof, while ``equiv`` proved the routed netlist equal to the
+RTL with ``scan_en`` and ``test_mode`` at 0; the register files are black
+boxes to DRC and LVS.

@@ -76,3 +76,13 @@ reset simulation of the RTL (three seeds) and of the routed block leaves no
 control output unknown, and the floorplan and scan check passes at both
 levels (starting utilization 51.8% in the partition). Flat timing leaves 25
 of 96,032 drivers without parasitics, which the script accepts up to 1%.
+
+What the passing run did not check in full, by its own notes: the kit's DRC
+deck ran on 100 of the die's 500 windows (the draw of the default seed; two further draws, ``--only drc --seed 2`` and ``--seed 3``, passed too); LVS
+traced metal and vias to the cells' and the partitions' pins and did not look
+inside the partitions, which their own run covers; the ``rtl`` check settled
+661 of its 13,205 compare points (pool counter and packer cell bits) by 20,000
+random cycles rather than by proof, while ``equiv`` proved the netlist equal
+to the RTL with the scan controls at 0; the crossing entry of the AHB address
+flag (scheme ``other``) is taken on its reason, and the bench's access in the
+first cycle after a fabric reset is its test.

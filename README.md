@@ -23,7 +23,9 @@ The partition `voq_pipe` is signed off: its whole sign-off run ends in SIGNOFF
 PASS (run r08). The top `voq_engine` is signed off too: its whole run, timed
 on the partition's views and with the partition's passing run in place, ends
 in SIGNOFF PASS (run r10), and the project's own checks pass on the same
-layouts. The layouts are those of commit f9adb31, whose flow this commit
+layouts. `make signoff` in a fresh checkout of commit 7cfc758 rebuilt both
+levels exactly and gave SIGNOFF PASS at both, with every own check passing
+(run r11). The layouts are those of commit f9adb31, whose flow this commit
 keeps; each figure below names its run, and the run table is
 `runs/index.rst`.
 
@@ -51,11 +53,13 @@ wrong pending bit set when an event is lost, a reset value of the pending scan
 pointer, and the end of the memory clear after reset.
 
 Open and known weaknesses:
-- the top's passing run was made with `--record`, which writes its figures
-  to `runs/signoff.csv` and so leaves the `record` comparison out; the
-  partition's passing run compared its figures;
-- `make signoff` has been run stage by stage from a clean build folder, not
-  yet in one call from a fresh checkout;
+- the kit's DRC deck runs on a sample of windows (36 of the partition's 96
+  and 100 of the die's 500 with the default draw; two further draws, seeds 2
+  and 3, found nothing either), LVS traces metal and vias to the cells' pins
+  without device extraction, since the kit has no LVS deck, and the `rtl`
+  check settles 8 (partition) and 661 (top) of its compare points by random
+  simulation rather than proof (`equiv` proves both netlists with the scan
+  controls at 0);
 - core-clock skew is 84.0 ps flat against 100 ps, the smallest margin of the
   clock targets;
 - under a sustained status-change rate above two table rows per cycle,
