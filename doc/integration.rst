@@ -59,7 +59,7 @@ Memory power in all IR figures is an estimate, because the kit's register
 files have no real power data. The specification's figures are 4 mW per 128x64
 and 1.5 mW per 32x46 memory at 1.0 GHz. The sign-off figures add these to the
 placeholder figure of the register files' Liberty view, so they count about
-9.4 mW for each 128x64 memory, 89.9 mW for each partition and 384.9 mW for the
+9.4 mW for each 128x64 memory, 89.9 mW for each partition and 385.0 mW for the
 block in the virus run, and lie on the high side.
 
 Each partition's supply comes in on M6 pins over its whole area. The top lays

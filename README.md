@@ -96,7 +96,7 @@ Flat figures come from `make flat-timing` on both levels' routed netlists.
 | SLVT share | at most 28% of cells | 1.5% pipe, 7.4% top, 3.4% block | r10 |
 | Starting utilization | 52% | 51.8% partition | r08 |
 | Static IR, partition | at most 0.6% | 0.440% VDD, 0.431% VSS (sign-off, virus) | r08 |
-| Static IR, top | at most 1.8% | 1.37% VDD, 1.35% VSS (sign-off, virus, 384.9 mW) | r10 |
+| Static IR, top | at most 1.8% | 1.37% VDD, 1.35% VSS (sign-off, virus, 385.0 mW) | r10 |
 | DRC, LVS | none beyond a stock block's | pipe 0 and clean; top 0 and clean | r08, r10 |
 | Partition size | about 24,000 cells | 12,196 synthesized, 15,270 placed | r08 |
 | Top size | about 18,000 cells | 17,704 synthesized at 20 pools, 30,184 placed | r10 |
