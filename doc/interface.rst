@@ -41,7 +41,7 @@ Port                        Dir    Clock     Description
 ``ahb_hrdata[31:0]``        out    fabric    AHB-Lite read data
 ``ahb_hreadyout``           out    fabric    AHB-Lite slave ready
 ``ahb_hresp``               out    fabric    AHB-Lite response, 1 for ERROR
-``scan_en``                 in     static    scan shift enable, 0 in functional mode
+``scan_en``                 in     shift     scan shift enable, 0 in functional mode
 ``test_mode``               in     static    test mode, 0 in functional mode
 ``scan_in[19:0]``           in     shift     scan chain inputs
 ``scan_out[19:0]``          out    shift     scan chain outputs

@@ -57,9 +57,14 @@ domain's reset is asserted. The only flip-flops outside the scan chains are the
 synchronizer stages and the AHB address-phase valid flag (see AHB-Lite).
 
 Two modes are defined. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
-``shift``, both are 1 and both clocks run at 10 ns. ``test_mode`` holds every
-clock gate open. Each level has one scan chain group per clock domain, so no
-chain crosses clocks and none needs a lockup latch.
+``shift``, ``test_mode`` is 1 and both clocks run at 10 ns. ``test_mode`` holds
+every clock gate open. ``scan_en`` is 1 while the chains shift and drops for
+the capture cycle, so it is timed in ``shift`` as a signal from the tester,
+with 40% of the shift period as its budget, into every scan flip-flop. Each
+level has one scan chain group per clock domain, so no chain crosses clocks and
+none needs a lockup latch. The constraints of each mode, and every timing
+exception with its reason, are listed in the constraints document (Hawkbit-VOQ
+constraints).
 
 Pipe operation
 --------------
@@ -437,7 +442,8 @@ Port                                      Dir    Clock     Description
 ========================================= ====== ========= ==============================================
 ``core_clk``, ``fabric_clk``              in               clocks
 ``core_rst_n``, ``fabric_rst_n``          in     async     raw resets, synchronized inside
-``scan_en``, ``test_mode``                in     static    scan controls
+``scan_en``                               in     shift     scan shift enable
+``test_mode``                             in     static    test mode
 ``scan_in[3:0]``, ``scan_out[3:0]``       in/out shift     chains 0 to 2 on ``core_clk``, chain 3 on ``fabric_clk``
 ``enq_valid``, ``enq_data[63:0]``         in     core      enqueue descriptors
 ``enq_ready``                             out    core

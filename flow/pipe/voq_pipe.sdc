@@ -97,12 +97,27 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_out[3]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[3]}]
 
-# Scan controls reach registers of both clocks
-set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max $core_scan_budget $scan_controls
-set_input_delay {*}$core -min 0 $scan_controls
-set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay $scan_controls
-set_input_delay {*}$fabric -min 0 -add_delay $scan_controls
+# Scan controls reach registers of both clocks. The layout flow sets its own
+# budget for the scan enable.
+if {![info exists scan_enable_budget]} {
+  set scan_enable_budget [list $core_scan_budget $fabric_scan_budget]
+}
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core -max [lindex $scan_enable_budget 0] $scan_enable
+set_input_delay {*}$core -min 0 $scan_enable
+set_input_delay {*}$fabric -max [lindex $scan_enable_budget 1] -add_delay $scan_enable
+set_input_delay {*}$fabric -min 0 -add_delay $scan_enable
+set test_control [get_ports test_mode]
+set_input_delay {*}$core -max $core_scan_budget $test_control
+set_input_delay {*}$core -min 0 $test_control
+set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay $test_control
+set_input_delay {*}$fabric -min 0 -add_delay $test_control
+
+# The tester switches scan_en on the shift edge that clocks both domains, so
+# each register takes it against its own clock. Bound the copy launched by the
+# other clock by the shift period, not by the crossing bound below.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
 
 # Raw resets are asynchronous and only reach the reset synchronizers and the
 # outputs that they gate. Bound them to one core period instead of a clocked
