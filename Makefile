@@ -92,6 +92,10 @@ global_route_ALIAS = groute
 detail_route_ALIAS = route
 finish_ALIAS = final
 
+# The layout that the views, the GDS and every check take: the finished
+# layout after the change list under eco/
+FINAL = 12_eco
+
 # Stages timed at the slow and fast corners, and those behind the clock tree
 CORNER_STAGES = cts global_route detail_route finish
 TREE_STAGES = global_route detail_route finish
@@ -150,14 +154,72 @@ endef
 $(foreach level,pipe top,$(eval $(call synthesis_rules,$(level))))
 $(foreach level,pipe top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
+# Engineering changes on the finished layout, from a list under eco/. The
+# list is in the stage's stamp, so that a new list runs this stage alone.
+pipe_ECO_CHANGES = $(or $(ECO_CHANGES),eco/voq_pipe.changes)
+top_ECO_CHANGES = $(or $(ECO_CHANGES),eco/voq_engine.changes)
+
+# eco_rules LEVEL
+define eco_rules
+$(BUILD)/$(1)/12_eco.sha: $(BUILD)/$(1)/11_finish.sha FORCE
+	$$(call stamp,flow/eco.tcl $$(SHARED_FLOW) $$(LAYOUT_HOOKS) tools/tools.mk $$(filter-out $$(GENERATED),$$(wildcard flow/$(1)/*)) $$($(1)_ECO_CHANGES) $(BUILD)/$(1)/11_finish.sha,$$($(1)_ECO_CHANGES) $$($(1)_LIBS) $$($(1)_FAST_LIBS) $$(DONT_USE))
+
+$(BUILD)/$(1)/12_eco.odb: $(BUILD)/$(1)/12_eco.sha | $(BUILD)/$(1)/11_finish.odb
+	@echo "eco of $$($(1)_TOP) from $$($(1)_ECO_CHANGES)"
+	@mkdir -p $(BUILD)/$(1)/reports
+	@LEVEL=$(1) TOP=$$($(1)_TOP) SDC=$$($(1)_LAYOUT_SDC) BUILD_DIR=$(BUILD)/$(1) ECO_CHANGES=$$($(1)_ECO_CHANGES) \
+	  IN=$(BUILD)/$(1)/11_finish.odb OUT=$$@ \
+	  LIBS="$$($(1)_LIBS)" LEFS="$$($(1)_LEFS)" DONT_USE="$$(DONT_USE)" KIT=$$(KIT) \
+	  FAST_LIBS="$$($(1)_FAST_LIBS)" TREE_BUILT=1 \
+	  $$(call run_layout,flow/eco.tcl,$(BUILD)/$(1)/12_eco.log)
+	@cat $(BUILD)/$(1)/reports/eco_timing.txt
+
+.PHONY: $(1)-eco
+$(1)-eco: $(BUILD)/$(1)/12_eco.odb
+endef
+
+$(foreach level,pipe top,$(eval $(call eco_rules,$(level))))
+
+# The ECO stage on two buffers in the worst setup path and on a line that
+# names a missing cell: each must stop it, and leave no database.
+# ECO_FAILS_LAYOUT names the finished layout of voq_pipe to start from.
+ECO_FAILS_LAYOUT ?= $(BUILD)/pipe/11_finish.odb
+ECO_FAILS_DIR ?= $(dir $(ECO_FAILS_LAYOUT))eco_fails
+eco_fails_env = LEVEL=pipe TOP=$(pipe_TOP) SDC=$(pipe_LAYOUT_SDC) BUILD_DIR=$(ECO_FAILS_DIR) \
+  IN=$(ECO_FAILS_LAYOUT) LIBS="$(pipe_LIBS)" LEFS="$(pipe_LEFS)" DONT_USE="$(DONT_USE)" \
+  KIT=$(KIT) FAST_LIBS="$(pipe_FAST_LIBS)" TREE_BUILT=1 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+eco_fails_run = $(eco_fails_env) ECO_CHANGES=$(1) OUT=$(ECO_FAILS_DIR)/12_eco.odb \
+  $(layout_session) -log $(ECO_FAILS_DIR)/$(2).log flow/eco.tcl > /dev/null 2>&1
+
+.PHONY: eco-fails
+eco-fails: $(ECO_FAILS_LAYOUT)
+	@mkdir -p $(ECO_FAILS_DIR)/reports
+	@rm -f $(ECO_FAILS_DIR)/12_eco.* $(ECO_FAILS_DIR)/worse_slack.changes
+	@$(eco_fails_env) OUT=$(ECO_FAILS_DIR)/worse_slack.changes \
+	  $(layout_session) tests/cases/eco_worse_slack.tcl > $(ECO_FAILS_DIR)/worse_slack_list.log 2>&1
+	@grep "^wrote" $(ECO_FAILS_DIR)/worse_slack_list.log
+	@echo "ECO stage on two buffers in the worst setup path"
+	@if $(call eco_fails_run,$(ECO_FAILS_DIR)/worse_slack.changes,eco_worse_slack); then \
+	  echo "the stage passed a change that costs setup slack"; exit 1; fi
+	@cat $(ECO_FAILS_DIR)/reports/eco_timing.txt
+	@grep "^fault: " $(ECO_FAILS_DIR)/eco_worse_slack.log
+	@grep -q "^fault: slow setup worst slack fell" $(ECO_FAILS_DIR)/eco_worse_slack.log
+	@test ! -e $(ECO_FAILS_DIR)/12_eco.odb
+	@echo "ECO stage on a line that names a missing buffer"
+	@if $(call eco_fails_run,tests/cases/eco_bad_line.changes,eco_bad_line); then echo "the stage passed a missing buffer"; exit 1; fi
+	@grep "^Error: " $(ECO_FAILS_DIR)/eco_bad_line.log
+	@grep -q "eco_bad_line.changes line 2: no instance no_such_buffer" $(ECO_FAILS_DIR)/eco_bad_line.log
+	@test ! -e $(ECO_FAILS_DIR)/12_eco.odb
+	@echo "the stage stopped on both and left no database, as it should"
+
 # Partition views: abstract and one timing model per corner, each in a session of its own
 PIPE_VIEWS = $(BUILD)/pipe/views/voq_pipe.lef $(foreach corner,SS TT FF,$(BUILD)/pipe/views/voq_pipe_$(corner).lib)
 
-$(BUILD)/pipe/views/voq_pipe_%.lib: $(BUILD)/pipe/11_finish.odb flow/views.tcl flow/pin_wires.tcl flow/pipe/voq_pipe_views.sdc $(LAYOUT_HOOKS)
+$(BUILD)/pipe/views/voq_pipe_%.lib: $(BUILD)/pipe/$(FINAL).odb flow/views.tcl flow/pin_wires.tcl flow/pipe/voq_pipe_views.sdc $(LAYOUT_HOOKS)
 	@mkdir -p $(@D)
 	@echo "timing view of voq_pipe at $*"
 	@LEVEL=pipe TOP=voq_pipe SDC=flow/pipe/voq_pipe_views.sdc BUILD_DIR=$(BUILD)/pipe CORNER=$* TREE_BUILT=1 \
-	  IN=$(BUILD)/pipe/11_finish.odb OUT=$@ $(if $(filter SS,$*),LEF=$(BUILD)/pipe/views/voq_pipe.lef) \
+	  IN=$(BUILD)/pipe/$(FINAL).odb OUT=$@ $(if $(filter SS,$*),LEF=$(BUILD)/pipe/views/voq_pipe.lef) \
 	  LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) \
 	  $(call run_layout,flow/views.tcl,$(BUILD)/pipe/views/voq_pipe_$*.log)
 
@@ -174,8 +236,8 @@ top_GDS = $(CELL_GDS) $(BUILD)/pipe/final.gds
 EMPTY_CELLS = fakeregfile_.*
 
 .PRECIOUS: $(BUILD)/%/final.def
-$(BUILD)/%/final.def: $(BUILD)/%/11_finish.odb
-	@cp $(BUILD)/$*/11_finish.def $@
+$(BUILD)/%/final.def: $(BUILD)/%/$(FINAL).odb
+	@cp $(BUILD)/$*/$(FINAL).def $@
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py
 	@echo "GDS of $*"
@@ -186,19 +248,36 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py
 
 $(BUILD)/top/final.gds: $(BUILD)/pipe/final.gds
 
-# Picture of the routed layout, about 1,000 pixels wide
-pipe_PICTURE_RESOLUTION = 0.12
-top_PICTURE_RESOLUTION = 0.3
-$(BUILD)/%/layout.png: $(BUILD)/%/final.def flow/picture.tcl
-	@echo "picture of $*"
-	@QT_QPA_PLATFORM=offscreen LEFS="$($*_LEFS)" DEF=$< OUT=$(abspath $@) RESOLUTION=$($*_PICTURE_RESOLUTION) \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+# Picture of the routed layout without signal routing and supply straps
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+top_PICTURE_OPTIONS = --partition-def $(BUILD)/pipe/final.def
+$(BUILD)/top/layout.png: $(BUILD)/pipe/final.def
 
-.PHONY: pipe-gds top-gds pipe-picture top-picture
+$(BUILD)/%/layout.png: $(BUILD)/%/final.def flow/picture.py
+	@echo "picture of $($*_TOP)"
+	@$(PICTURE_PYTHON) flow/picture.py block --def $< --lefs $($*_LEFS) $($*_PICTURE_OPTIONS) --width 1000 --out $@
+
+# Supply drop of both rails over the straps, from the last sign-off IR run
+SIGNOFF_RESULTS ?= build/signoff
+
+# ir_picture_rule LEVEL
+define ir_picture_rule
+$(BUILD)/$(1)/ir_drop.png: $(SIGNOFF_RESULTS)/$($(1)_TOP)/layout/final.def flow/picture.py \
+  $(foreach rail,VDD VSS,$(SIGNOFF_RESULTS)/$($(1)_TOP)/ir/$(rail).voltage.csv $(SIGNOFF_RESULTS)/$($(1)_TOP)/ir/$(rail).log)
+	@mkdir -p $$(@D)
+	@echo "supply drop picture of $($(1)_TOP)"
+	@$$(PICTURE_PYTHON) flow/picture.py supply --def $$< --lefs $$($(1)_LEFS) \
+	  --voltages $(SIGNOFF_RESULTS)/$($(1)_TOP)/ir --width 1600 --out $$@
+endef
+$(foreach level,pipe top,$(eval $(call ir_picture_rule,$(level))))
+
+.PHONY: pipe-gds top-gds pipe-picture top-picture pipe-ir-picture top-ir-picture
 pipe-gds: $(BUILD)/pipe/final.gds
 top-gds: $(BUILD)/top/final.gds
 pipe-picture: $(BUILD)/pipe/layout.png
 top-picture: $(BUILD)/top/layout.png
+pipe-ir-picture: $(BUILD)/pipe/ir_drop.png
+top-ir-picture: $(BUILD)/top/ir_drop.png
 
 # Equivalence of the placed netlist with the RTL
 .PHONY: pipe-equivalence
@@ -207,8 +286,8 @@ pipe-equivalence: $(BUILD)/pipe/7_detail_place.odb
 
 # Equivalence of the routed netlist, hold buffers and repairs included
 .PHONY: pipe-equivalence-final
-pipe-equivalence-final: $(BUILD)/pipe/11_finish.odb
-	@$(call run_equivalence,voq_pipe,$(BUILD)/pipe/11_finish.v,$(BUILD)/pipe/stages,$(BUILD)/pipe/equivalence_final,$(pipe_RTL))
+pipe-equivalence-final: $(BUILD)/pipe/$(FINAL).odb
+	@$(call run_equivalence,voq_pipe,$(BUILD)/pipe/$(FINAL).v,$(BUILD)/pipe/stages,$(BUILD)/pipe/equivalence_final,$(pipe_RTL))
 
 # Floorplan and scan check, and its failure on a turned memory
 .PHONY: pipe-check-floorplan check-floorplan-fails
@@ -235,29 +314,45 @@ top-check-floorplan: $(BUILD)/top/7_detail_place.odb
 	LEFS="$(top_LEFS)" scripts/check_floorplan top $(BUILD)/top/2_floorplan.def $(BUILD)/top/7_detail_place.def
 
 # Flat timing across both levels in both modes, with insertion and skew
-FLAT_VIEWS = TOP_NETLIST=$(BUILD)/top/11_finish.v TOP_SPEF=$(BUILD)/top/11_finish.spef \
-  PIPE_NETLIST=$(BUILD)/pipe/11_finish.v PIPE_SPEF=$(BUILD)/pipe/11_finish.spef
+FLAT_VIEWS = TOP_NETLIST=$(BUILD)/top/$(FINAL).v TOP_SPEF=$(BUILD)/top/$(FINAL).spef \
+  PIPE_NETLIST=$(BUILD)/pipe/$(FINAL).v PIPE_SPEF=$(BUILD)/pipe/$(FINAL).spef
+FLAT_DIR ?= $(BUILD)/top
 
-.PHONY: flat-timing flat-timing-fails
-flat-timing: $(BUILD)/top/11_finish.odb $(BUILD)/pipe/11_finish.odb
+.PHONY: flat-timing flat-timing-fails flat-timing-fails-parasitics
+flat-timing: $(BUILD)/top/$(FINAL).odb $(BUILD)/pipe/$(FINAL).odb
 	@LEFS="$(LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LAYOUT_SESSION="$(layout_session)" $(FLAT_VIEWS) \
-	  scripts/flat_timing $(BUILD)/top/flat_timing
+	  scripts/flat_timing $(FLAT_DIR)/flat_timing
 
 # The same on a top netlist whose last partition gets its core clock late
-flat-timing-fails: $(BUILD)/top/11_finish.odb $(BUILD)/pipe/11_finish.odb $(BUILD)/pipe/views/voq_pipe_SS.lib
-	@mkdir -p $(BUILD)/top/flat_timing_fails
-	@rm -f $(BUILD)/top/flat_timing_fails/late_clock.v
-	@LEFS="$(top_LEFS)" LIBS="$(top_LIBS)" TOP_NETLIST=$(BUILD)/top/11_finish.v OUT=$(BUILD)/top/flat_timing_fails/late_clock.v \
-	  $(layout_session) tests/cases/flat_timing_late_clock.tcl > $(BUILD)/top/flat_timing_fails/late_clock.log 2>&1
-	@test -s $(BUILD)/top/flat_timing_fails/late_clock.v
+flat-timing-fails: $(BUILD)/top/$(FINAL).odb $(BUILD)/pipe/$(FINAL).odb $(BUILD)/pipe/views/voq_pipe_SS.lib
+	@mkdir -p $(FLAT_DIR)/flat_timing_fails
+	@rm -f $(FLAT_DIR)/flat_timing_fails/late_clock.v
+	@LEFS="$(top_LEFS)" LIBS="$(top_LIBS)" TOP_NETLIST=$(BUILD)/top/$(FINAL).v OUT=$(FLAT_DIR)/flat_timing_fails/late_clock.v \
+	  $(layout_session) tests/cases/flat_timing_late_clock.tcl > $(FLAT_DIR)/flat_timing_fails/late_clock.log 2>&1
+	@test -s $(FLAT_DIR)/flat_timing_fails/late_clock.v
 	@if LEFS="$(LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LAYOUT_SESSION="$(layout_session)" $(FLAT_VIEWS) \
-	    TOP_NETLIST=$(BUILD)/top/flat_timing_fails/late_clock.v scripts/flat_timing $(BUILD)/top/flat_timing_fails \
-	    | tee $(BUILD)/top/flat_timing_fails/check.log; then \
+	    TOP_NETLIST=$(FLAT_DIR)/flat_timing_fails/late_clock.v scripts/flat_timing $(FLAT_DIR)/flat_timing_fails \
+	    | tee $(FLAT_DIR)/flat_timing_fails/check.log; then \
 	  echo "the check passed a late clock branch"; exit 1; \
 	fi
-	@grep -q "fail: core_clk insertion" $(BUILD)/top/flat_timing_fails/check.log
-	@grep -q "fail: core_clk skew" $(BUILD)/top/flat_timing_fails/check.log
+	@grep -q "fail: core_clk insertion" $(FLAT_DIR)/flat_timing_fails/check.log
+	@grep -q "fail: core_clk skew" $(FLAT_DIR)/flat_timing_fails/check.log
 	@echo "the check failed on the late clock branch, as it should"
+
+# The same with one loaded net of the top left out of its parasitics
+FLAT_DROPPED_NET = u_core_reset/_02_
+flat-timing-fails-parasitics: $(BUILD)/top/$(FINAL).odb $(BUILD)/pipe/$(FINAL).odb
+	@mkdir -p $(FLAT_DIR)/flat_timing_fails_parasitics
+	@rm -f $(FLAT_DIR)/flat_timing_fails_parasitics/dropped_net.spef
+	@tclsh tests/cases/spef_drop_net.tcl $(BUILD)/top/$(FINAL).spef $(FLAT_DIR)/flat_timing_fails_parasitics/dropped_net.spef \
+	  '$(FLAT_DROPPED_NET)'
+	@if LEFS="$(LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LAYOUT_SESSION="$(layout_session)" $(FLAT_VIEWS) \
+	    TOP_SPEF=$(FLAT_DIR)/flat_timing_fails_parasitics/dropped_net.spef scripts/flat_timing $(FLAT_DIR)/flat_timing_fails_parasitics \
+	    | tee $(FLAT_DIR)/flat_timing_fails_parasitics/check.log; then \
+	  echo "the check passed a net without parasitics"; exit 1; \
+	fi
+	@grep -qF "fail: no parasitics on loaded net $(FLAT_DROPPED_NET)," $(FLAT_DIR)/flat_timing_fails_parasitics/check.log
+	@echo "the check failed on $(FLAT_DROPPED_NET) without parasitics, as it should"
 
 # SLVT share of each level and of the block, and its failure on a partition swapped to SLVT
 .PHONY: slvt-share slvt-share-fails
@@ -296,7 +391,7 @@ top-bumps: $(BUILD)/top/3_power.odb flow/bump_sources.tcl
 # Static IR drop at the stated activity, memories at the specification's figures.
 # PARTITION_MW sets each partition's power at the top, such as the virus run's
 # figure from the partition's sign-off; the flow's own estimate is the default.
-IR_STAGE ?= 11_finish
+IR_STAGE ?= $(FINAL)
 pipe_IR_LIBS = $(LIBS_TT)
 top_IR_LIBS = $(LIBS_TT) $(BUILD)/pipe/views/voq_pipe_TT.lib
 
@@ -321,6 +416,9 @@ top-ir: top-bumps $(BUILD)/pipe/reports/ir_power.txt $(BUILD)/top/$(IR_STAGE).od
 
 # Scan shift and reset simulations
 include scripts/checks.mk
+
+# Synthesized cells by unit
+include tools/unit_cells.mk
 
 # Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
 # partition and then on the top, and the project's own checks. Every step runs,

@@ -408,6 +408,93 @@ to 32 and is chosen after the first synthesis so that the top comes nearest
 18,000 cells. Both levels read it from the package, because a hardened block
 takes no parameter override.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The requirements estimate about 24,000 cells a partition and 18,000 at the
+top, 114,000 placed over the block. The tables below give the synthesized
+standard cells of every unit, memories and partitions not counted, so you can
+see that each unit is present at full size. ``make unit-cells`` generates
+them: it synthesizes each level again with the libraries, excluded cells,
+register policy and constraints of the level's own synthesis, but keeps every
+module, optimized across its borders, and counts each module's cells over all
+its instances. The figures below come from commit 0b0acce. The plan gave
+sizes by level only, so the Planned column holds the level's estimate.
+
+============================= ========================================================= ====== ====== =======
+Unit                          Modules                                                    Cells  Share Planned
+============================= ========================================================= ====== ====== =======
+input buffers                 ``voq_input_buffer`` (2)                                     342   2.7%
+arbiter and credits           ``voq_arbiter``                                              183   1.4%
+state pipeline and forwarding ``voq_state``                                              2,314  18.2%
+WRED and average              ``voq_wred``                                               1,687  13.3%
+admission                     ``voq_admission``                                            458   3.6%
+result queue                  ``voq_result_queue``                                         577   4.5%
+watermark and event queue     ``voq_watermark``, ``voq_event_queue``                     1,601  12.6%
+pending bits and refresh scan ``voq_pending``                                            5,259  41.3%
+profile write path            ``voq_profile_write``                                        126   1.0%
+memory wrappers               ``sram_128x64_1r1w`` (8), ``sram_32x46_1r1w``                  9   0.1%
+reset and clock cells         ``reset_sync`` (2), ``sync_2ff`` (2), ``clock_gate`` (16)     38   0.3%
+partition glue                ``voq_pipe``                                                 132   1.0%
+sum of units                                                                            12,726 100.0%
+flat synthesis                ``voq_pipe``                                              12,196         24,000
+============================= ========================================================= ====== ====== =======
+
+===================== ========================================================= ====== ====== =======
+Unit                  Modules                                                    Cells  Share Planned
+===================== ========================================================= ====== ====== =======
+status merge          ``status_merge``                                              44   0.2%
+status table          ``status_bank`` (2)                                        3,474  19.0%
+event skid buffers    ``event_skid`` (4)                                           456   2.5%
+packer                ``fs_packer``                                              1,743   9.6%
+pool counters         ``pool_counters``                                          8,691  47.7%
+AHB registers         ``ahb_regs``                                               1,894  10.4%
+configuration bridge  ``cfg_bridge``                                             1,840  10.1%
+memory wrappers       ``sram_128x64_1r1w`` (2)                                       2   0.0%
+reset and clock cells ``reset_sync`` (4), ``sync_2ff`` (3), ``clock_gate`` (52)     90   0.5%
+top glue              ``voq_engine``                                                 5   0.0%
+sum of units                                                                    18,239 100.0%
+flat synthesis        ``voq_engine``                                            17,704         18,000
+===================== ========================================================= ====== ====== =======
+
+The units add up to 530 cells (4.3%) more than the partition's flat synthesis
+and 535 cells (3.0%) more than the top's. The build that keeps the modules
+holds 81 register bits of the partition that no other unit reads (56 profile
+bits in ``voq_wred`` and 25 held entry bits in ``voq_state``), which the flat
+synthesis removes together with the 29 gates that load only them. The rest are
+gates, because the build chooses and sizes the logic of each unit on its own,
+while the flat synthesis optimizes across the units' borders. The target fails
+when a unit has no cells, when a module belongs to no unit, or when the sum is
+more than 5% away from the flat count.
+
+The plan now takes the measured sizes in place of the estimate:
+
+========= ========== ============ ======== ================
+Level     Estimate   Synthesized  Placed   Sign-off ceiling
+========= ========== ============ ======== ================
+partition 24,000     12,196       15,270   48,000
+top       18,000     17,704       30,184   36,000
+block     114,000    66,488       91,264
+========= ========== ============ ======== ================
+
+The placed figures are those of the last routed layouts (runs r08 and r10),
+without fill, decap and tap cells. Placement adds buffers for the clock tree,
+hold, ports and repair (2,251 in a partition, 12,316 at the top), and
+inverters and tie cells (826 and 133). The scan swap replaces flip-flops one
+for one and adds none.
+
+The partition estimate allowed about twice the logic that its units need. The
+VOQ state is held in the nine memories. Of the logic around them, a quarter is
+registers and 41% is the pending bits of the 1,024 VOQs with their refresh
+scan. At the measured 0.148 um2 a cell, the partition's cells cover 1,805 um2,
+where 24,000 cells would need about 3,550 um2. The top meets its estimate
+because the pool count, 20, was chosen for it, and the pool counters are
+nearly half of its cells.
+
+The ``cells`` bound of the sign-off limits is a ceiling at twice each level's
+estimate, because synthesis settings alone move the count. It is not a size
+target.
+
 Floorplan
 ---------
 

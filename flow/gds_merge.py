@@ -36,5 +36,8 @@ if empty:
     print(f"cells without layout: {' '.join(sorted(empty)[:20])}")
     sys.exit(1)
 
-layout.write(out)
+# Write without time stamps, so that a rebuild of the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"wrote {out}")
