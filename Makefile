@@ -391,7 +391,11 @@ top-bumps: $(BUILD)/top/3_power.odb flow/bump_sources.tcl
 # Static IR drop at the stated activity, memories at the specification's figures.
 # PARTITION_MW sets each partition's power at the top, such as the virus run's
 # figure from the partition's sign-off; the flow's own estimate is the default.
+# IR_SCALE multiplies every instance's power, 1.25 for the IR limit's case.
+# The partition's run repeats only when its layout or scripts change, so
+# remove its ir_power.txt before you run it at another scale.
 IR_STAGE ?= $(FINAL)
+IR_SCALE ?= 1
 pipe_IR_LIBS = $(LIBS_TT)
 top_IR_LIBS = $(LIBS_TT) $(BUILD)/pipe/views/voq_pipe_TT.lib
 
@@ -401,7 +405,7 @@ pipe-ir: $(BUILD)/pipe/reports/ir_power.txt
 $(BUILD)/pipe/reports/ir_power.txt: $(BUILD)/pipe/$(IR_STAGE).odb flow/ir.tcl flow/pipe/settings.tcl $(LAYOUT_HOOKS)
 	@echo "IR drop of voq_pipe"
 	@mkdir -p $(@D)
-	@LEVEL=pipe TOP=voq_pipe SDC=$(pipe_LAYOUT_SDC) BUILD_DIR=$(BUILD)/pipe IN=$< TREE_BUILT=1 \
+	@LEVEL=pipe TOP=voq_pipe SDC=$(pipe_LAYOUT_SDC) BUILD_DIR=$(BUILD)/pipe IN=$< TREE_BUILT=1 IR_SCALE=$(IR_SCALE) \
 	  LIBS="$(pipe_IR_LIBS)" LEFS="$(pipe_LEFS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) \
 	  $(call run_layout,flow/ir.tcl,$(BUILD)/pipe/ir.log)
 	@grep -E "^power at" $(BUILD)/pipe/ir.log; cat $(BUILD)/pipe/reports/ir_hot_spots.txt
@@ -409,7 +413,7 @@ $(BUILD)/pipe/reports/ir_power.txt: $(BUILD)/pipe/$(IR_STAGE).odb flow/ir.tcl fl
 top-ir: top-bumps $(BUILD)/pipe/reports/ir_power.txt $(BUILD)/top/$(IR_STAGE).odb $(BUILD)/pipe/views/voq_pipe_TT.lib
 	@echo "IR drop of voq_engine"
 	@LEVEL=top TOP=voq_engine SDC=$(top_LAYOUT_SDC) BUILD_DIR=$(BUILD)/top IN=$(BUILD)/top/$(IR_STAGE).odb TREE_BUILT=1 \
-	  SOURCES=$(BUILD)/top/bumps.toml PARTITION_POWER=$(BUILD)/pipe/reports/ir_power.txt PARTITION_MW=$(PARTITION_MW) \
+	  SOURCES=$(BUILD)/top/bumps.toml PARTITION_POWER=$(BUILD)/pipe/reports/ir_power.txt PARTITION_MW=$(PARTITION_MW) IR_SCALE=$(IR_SCALE) \
 	  LIBS="$(top_IR_LIBS)" LEFS="$(top_LEFS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) \
 	  $(call run_layout,flow/ir.tcl,$(BUILD)/top/ir.log)
 	@grep -E "^power at" $(BUILD)/top/ir.log; cat $(BUILD)/top/reports/ir_hot_spots.txt
@@ -422,20 +426,209 @@ include tools/unit_cells.mk
 
 # Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
 # partition and then on the top, and the project's own checks. Every step runs,
-# and the target fails at the end if any of them failed.
+# and the target fails at the end if any of them failed. SIGNOFF_FLAGS passes
+# options such as --release to the sign-off command.
 SIGNOFF ?= signoff
-OWN_CHECKS = flat-timing slvt-share scan-shift reset-sim pipe-check-floorplan top-check-floorplan
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = flat-timing scan-enable-timing slvt-share scan-shift reset-sim pipe-check-floorplan top-check-floorplan cell-kinds
 
 .PHONY: signoff signoff-layout
 signoff-layout: pipe-gds pipe-views pipe-picture top-gds top-bumps top-picture
 
 signoff: signoff-layout
 	@failed=""; \
-	$(SIGNOFF) run signoff/voq_pipe.toml -j $(THREADS) || failed="$$failed voq_pipe"; \
-	$(SIGNOFF) run signoff/voq_engine.toml -j $(THREADS) || failed="$$failed voq_engine"; \
+	$(SIGNOFF) run signoff/voq_pipe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed voq_pipe"; \
+	$(SIGNOFF) run signoff/voq_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed voq_engine"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every level and every own check ran without a failure"
+
+# Hand-off to chip integration: each level's GDS, abstract, timing views,
+# routed netlists, parasitics and constraints, the virus activity and the
+# sign-off report, with a manifest of them all. HANDOFF_DOCS names documents
+# written by hand that go along. The hand-off builds any layout that is
+# missing or out of date first; to hand off the layouts as they stand, add
+# the -o options that make -s handoff-keep prints.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF_DIR)_work
+HANDOFF_DOCS ?=
+HANDOFF_INPUTS = $(foreach level,pipe top,$(BUILD)/$(level)/$(FINAL).odb $(BUILD)/$(level)/final.def \
+  $(BUILD)/$(level)/final.gds) $(PIPE_VIEWS)
+HANDOFF_STAGE = $(FINAL) stage (flow/$(if $(filter 12_eco,$(FINAL)),eco,finish).tcl)
+HANDOFF_EXTRACTION = $(KIT)/rcx_patterns.rules
+
+# handoff_record GENERATOR,FROM: the manifest's record of the target
+handoff_record = mkdir -p $(dir $(HANDOFF_WORK)/sources/$(patsubst $(HANDOFF_DIR)/%,%,$@)) \
+  && printf '%s\t%s\n' '$(1)' '$(2)' > $(HANDOFF_WORK)/sources/$(patsubst $(HANDOFF_DIR)/%,%,$@).source
+
+# handoff_copy SOURCE,GENERATOR,FROM
+define handoff_copy
+@mkdir -p $(@D)
+@cp $(1) $@
+@$(call handoff_record,$(2),$(3))
+endef
+
+# handoff_level_rules LEVEL,CELL
+define handoff_level_rules
+$(HANDOFF_DIR)/$(2)/$(2).gds: $(BUILD)/$(1)/final.gds
+	$$(call handoff_copy,$$<,make $(1)-gds (flow/gds_merge.py),$(BUILD)/$(1)/final.def of the $(FINAL) stage with the cell GDS files)
+
+$(HANDOFF_DIR)/$(2)/$(2).v: $(BUILD)/$(1)/$(FINAL).odb
+	$$(call handoff_copy,$(BUILD)/$(1)/$(FINAL).v,$(HANDOFF_STAGE),$(BUILD)/$(1)/$(FINAL).v with fill and taps)
+
+$(HANDOFF_DIR)/$(2)/$(2)_logic.v: $(BUILD)/$(1)/$(FINAL).odb
+	$$(call handoff_copy,$(BUILD)/$(1)/$(FINAL)_logic.v,$(HANDOFF_STAGE),$(BUILD)/$(1)/$(FINAL)_logic.v without fill and taps)
+
+$(HANDOFF_DIR)/$(2)/$(2).spef: $(BUILD)/$(1)/$(FINAL).odb
+	$$(call handoff_copy,$(BUILD)/$(1)/$(FINAL).spef,$(HANDOFF_STAGE),$(BUILD)/$(1)/$(FINAL).spef from rcx_patterns.rules)
+
+# Write each mode's constraints on the final netlist, then read them back
+# in a fresh session: they must stand alone, with no file sourced.
+$(HANDOFF_DIR)/$(2)/$(2)_%.sdc: flow/$(1)/$(2)_%.sdc $(BUILD)/$(1)/$(FINAL).odb flow/handoff_sdc.tcl $$($(1)_VIEWS)
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	@echo "hand-off constraints of $(2) in $$* mode"
+	@LEFS="$$($(1)_LEFS)" LIBS="$$($(1)_LIBS)" TOP=$(2) NETLIST=$(BUILD)/$(1)/$(FINAL).v SPEF=$(BUILD)/$(1)/$(FINAL).spef \
+	  SDC=$$< OUT=$$@ $$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(2)_$$*_sdc.log)
+	@if grep -nE '^\s*source\s|signoff/sdc\.tcl' $$@; then echo "$$@ sources another file"; rm $$@; exit 1; fi
+	@LEFS="$$($(1)_LEFS)" LIBS="$$($(1)_LIBS)" TOP=$(2) NETLIST=$(BUILD)/$(1)/$(FINAL).v SPEF=$(BUILD)/$(1)/$(FINAL).spef \
+	  SDC=$$@ $$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(2)_$$*_sdc_read.log)
+	@echo "$$@ stands alone"
+	@$$(call handoff_record,make handoff (flow/handoff_sdc.tcl),$$< on $(BUILD)/$(1)/$(FINAL).v and .spef at SS)
+
+# The sign-off run writes the virus activity and the report. Copy them each
+# time, so that a file that the last run left out is never handed on.
+$(HANDOFF_DIR)/$(2)/$(2)_activity.tcl: handoff-start
+	@if [ ! -f $(SIGNOFF_RESULTS)/$(2)/activity/activity.tcl ]; then \
+	  echo "no virus activity of $(2): $(SIGNOFF_RESULTS)/$(2)/activity/activity.tcl is missing until a sign-off run (make signoff)"; \
+	  rm -f $$@; exit 1; fi
+	$$(call handoff_copy,$(SIGNOFF_RESULTS)/$(2)/activity/activity.tcl,sign-off run (make signoff),$(SIGNOFF_RESULTS)/$(2)/activity/activity.tcl of the virus run)
+
+$(HANDOFF_DIR)/$(2)/$(2)_signoff.json: handoff-start
+	@if [ ! -f $(SIGNOFF_RESULTS)/$(2)/report.json ]; then \
+	  echo "no sign-off report of $(2): $(SIGNOFF_RESULTS)/$(2)/report.json is missing until a sign-off run (make signoff)"; \
+	  rm -f $$@; exit 1; fi
+	$$(call handoff_copy,$(SIGNOFF_RESULTS)/$(2)/report.json,sign-off run (make signoff),$(SIGNOFF_RESULTS)/$(2)/report.json)
+endef
+$(foreach level,pipe top,$(eval $(call handoff_level_rules,$(level),$($(level)_TOP))))
+
+# Partition views as the top takes them
+$(HANDOFF_DIR)/voq_pipe/voq_pipe.lef: $(BUILD)/pipe/views/voq_pipe.lef
+	$(call handoff_copy,$<,make pipe-views (flow/views.tcl and flow/pin_wires.tcl),$(BUILD)/pipe/$(FINAL).odb)
+
+$(HANDOFF_DIR)/voq_pipe/voq_pipe_%.lib: $(BUILD)/pipe/views/voq_pipe_%.lib
+	$(call handoff_copy,$<,make pipe-views (flow/views.tcl),$(BUILD)/pipe/$(FINAL).odb and .spef with flow/pipe/voq_pipe_views.sdc at $*)
+
+# Block abstract: the pins on the die edges and the supply on the top layer's straps
+$(HANDOFF_DIR)/voq_engine/voq_engine.lef: $(BUILD)/top/$(FINAL).odb flow/block_abstract.tcl flow/pin_wires.tcl $(LAYOUT_HOOKS) \
+  $(BUILD)/pipe/views/voq_pipe.lef
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "abstract of voq_engine"
+	@LEFS="$(top_LEFS)" IN=$< OUT=$@ $(call run_layout,flow/block_abstract.tcl,$(HANDOFF_WORK)/voq_engine_lef.log)
+	@grep -E "^block abstract" $(HANDOFF_WORK)/voq_engine_lef.log
+	@$(call handoff_record,make handoff (flow/block_abstract.tcl),$< with the M9 straps as supply pins)
+
+# Block timing views, flat on both levels' netlists and parasitics, one
+# corner in each session
+$(HANDOFF_DIR)/voq_engine/voq_engine_%.lib: $(BUILD)/top/$(FINAL).odb $(BUILD)/pipe/$(FINAL).odb flow/block_views.tcl \
+  flow/top/voq_engine_views.sdc flow/top/voq_engine.sdc
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "timing view of voq_engine at $*"
+	@CORNER=$* LIBS="$(LIBS_$*)" LEFS="$(LEFS)" $(FLAT_VIEWS) SDC=flow/top/voq_engine_views.sdc OUT=$@ \
+	  $(call run_layout,flow/block_views.tcl,$(HANDOFF_WORK)/voq_engine_$*_lib.log)
+	@$(call handoff_record,make handoff (flow/block_views.tcl),the $(FINAL).v and .spef of both levels flat with flow/top/voq_engine_views.sdc at $*)
+
+# Block view check: each port's worst setup and hold slack through the views
+# in a wrapper against the flat layout, at SS and FF. The bound is 5 ps
+# either way. A view has one arc per pin pair, a table over slew and load
+# that takes the worst of the real paths between the two pins at each table
+# point. Once the flat run leaves out the clock reconvergence credit that a
+# view can't give, the two differ only where the port's slew or load falls
+# between table points, by 2 ps at most on the layouts checked so far, while
+# a view of another layout was off by tens of ps.
+HANDOFF_VIEW_BOUND = 5
+HANDOFF_CHECK = $(HANDOFF_DIR)/voq_engine/voq_engine_view_check.txt
+HANDOFF_VIEWS = $(HANDOFF_DIR)/voq_engine/voq_engine.lef $(foreach corner,SS FF,$(HANDOFF_DIR)/voq_engine/voq_engine_$(corner).lib)
+handoff_check_run = LAYOUT_SESSION="$(layout_session)" LEFS="$(LEFS)" TECH_LEF=$(TECH_LEF) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" \
+  $(FLAT_VIEWS) SDC=$(HANDOFF_DIR)/voq_engine/voq_engine_func.sdc BOUND=$(HANDOFF_VIEW_BOUND) scripts/handoff_check $(1) $(2)
+
+$(HANDOFF_CHECK): $(HANDOFF_VIEWS) $(HANDOFF_DIR)/voq_engine/voq_engine_func.sdc $(BUILD)/top/$(FINAL).odb $(BUILD)/pipe/$(FINAL).odb \
+  scripts/handoff_check scripts/handoff_check.tcl
+	@mkdir -p $(HANDOFF_WORK)/view_check
+	@$(call handoff_check_run,$(HANDOFF_WORK)/view_check,$(HANDOFF_VIEWS)) | tee $(HANDOFF_WORK)/view_check/check.txt
+	@cp $(HANDOFF_WORK)/view_check/check.txt $@
+	@$(call handoff_record,make handoff-check (scripts/handoff_check),the views against the flat $(FINAL) layout with voq_engine_func.sdc)
+
+# Documents written by hand
+define handoff_doc_rule
+$(HANDOFF_DIR)/docs/$(notdir $(1)): $(1)
+	$$(call handoff_copy,$$<,written by hand,$(1))
+endef
+$(foreach document,$(HANDOFF_DOCS),$(eval $(call handoff_doc_rule,$(document))))
+
+# The sign-off files come last, so that a missing one stops the hand-off
+# after every view is built and checked.
+HANDOFF_FILES = $(foreach cell,voq_pipe voq_engine,$(addprefix $(HANDOFF_DIR)/$(cell)/$(cell), \
+  .gds .lef _SS.lib _TT.lib _FF.lib .v _logic.v .spef _func.sdc _shift.sdc)) \
+  $(HANDOFF_CHECK) $(foreach document,$(HANDOFF_DOCS),$(HANDOFF_DIR)/docs/$(notdir $(document))) \
+  $(foreach cell,voq_pipe voq_engine,$(addprefix $(HANDOFF_DIR)/$(cell)/$(cell),_activity.tcl _signoff.json))
+
+# Manifest: every file with its checksum and generator, and the commit. A
+# file left from an earlier hand-off is removed first.
+$(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	@for file in $$(cd $(HANDOFF_DIR) && find . -type f ! -name manifest.tsv | sed 's|^\./||'); do \
+	  case " $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) " in *" $$file "*) ;; \
+	  *) echo "removed $$file, which this hand-off does not hold"; rm $(HANDOFF_DIR)/$$file;; esac; done
+	@find $(HANDOFF_DIR) -mindepth 1 -type d -empty -delete
+	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --sources $(HANDOFF_WORK)/sources \
+	  --levels pipe=voq_pipe top=voq_engine --extraction $(notdir $(HANDOFF_EXTRACTION))
+
+# Start without the last manifest and sign-off copies, so that a hand-off
+# that stops early leaves no folder that looks complete
+.PHONY: handoff handoff-start handoff-check handoff-check-fails handoff-keep
+handoff-start:
+	@rm -f $(HANDOFF_DIR)/manifest.tsv $(foreach cell,voq_pipe voq_engine,$(addprefix $(HANDOFF_DIR)/$(cell)/$(cell),_activity.tcl _signoff.json))
+
+handoff: handoff-start $(HANDOFF_DIR)/manifest.tsv
+	@echo "hand-off of both levels in $(HANDOFF_DIR)"
+
+handoff-check: $(HANDOFF_CHECK)
+
+handoff-keep:
+	@echo $(addprefix -o ,$(HANDOFF_INPUTS))
+
+# The check on views that don't stand for the flat layout, which must fail:
+# views written from the layout that HANDOFF_STALE_TOP and HANDOFF_STALE_PIPE
+# name without extension, such as an earlier routed layout, its top opened
+# with HANDOFF_STALE_LEFS; or, where none is named, the hand-off's own views
+# of the other corner, the fast one checked at SS and the slow one at FF.
+HANDOFF_STALE_TOP ?=
+HANDOFF_STALE_PIPE ?=
+HANDOFF_STALE_LEFS ?= $(top_LEFS)
+HANDOFF_STALE = $(HANDOFF_WORK)/stale
+HANDOFF_STALE_VIEWS = $(if $(HANDOFF_STALE_TOP),$(HANDOFF_STALE)/voq_engine.lef $(foreach corner,SS FF,$(HANDOFF_STALE)/voq_engine_$(corner).lib), \
+  $(HANDOFF_DIR)/voq_engine/voq_engine.lef $(HANDOFF_DIR)/voq_engine/voq_engine_FF.lib $(HANDOFF_DIR)/voq_engine/voq_engine_SS.lib)
+
+handoff-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/voq_engine/voq_engine_func.sdc $(BUILD)/top/$(FINAL).odb $(BUILD)/pipe/$(FINAL).odb
+	@mkdir -p $(HANDOFF_STALE)
+	@rm -f $(HANDOFF_STALE)/voq_engine* $(HANDOFF_STALE)/check.txt
+ifneq ($(HANDOFF_STALE_TOP),)
+	@for file in $(foreach extension,odb v spef,$(HANDOFF_STALE_TOP).$(extension) $(HANDOFF_STALE_PIPE).$(extension)); do \
+	  if [ ! -f $$file ]; then echo "no stale layout: $$file is missing"; exit 1; fi; done
+	@echo "views of voq_engine from $(HANDOFF_STALE_TOP)"
+	@LEFS="$(HANDOFF_STALE_LEFS)" IN=$(HANDOFF_STALE_TOP).odb OUT=$(HANDOFF_STALE)/voq_engine.lef \
+	  $(call run_layout,flow/block_abstract.tcl,$(HANDOFF_STALE)/voq_engine_lef.log)
+	@$(foreach corner,SS FF,CORNER=$(corner) LIBS="$(LIBS_$(corner))" LEFS="$(LEFS)" SDC=flow/top/voq_engine_views.sdc \
+	  OUT=$(HANDOFF_STALE)/voq_engine_$(corner).lib TOP_NETLIST=$(HANDOFF_STALE_TOP).v TOP_SPEF=$(HANDOFF_STALE_TOP).spef \
+	  PIPE_NETLIST=$(HANDOFF_STALE_PIPE).v PIPE_SPEF=$(HANDOFF_STALE_PIPE).spef \
+	  $(call run_layout,flow/block_views.tcl,$(HANDOFF_STALE)/voq_engine_$(corner).log) &&) true
+else
+	@echo "views of voq_engine at the other corner"
+endif
+	@if $(call handoff_check_run,$(HANDOFF_STALE)/check,$(HANDOFF_STALE_VIEWS)) | tee $(HANDOFF_STALE)/check.txt; then \
+	  echo "the check passed views that don't stand for the flat layout"; exit 1; \
+	fi
+	@grep -q "^fail: .* differs by" $(HANDOFF_STALE)/check.txt
+	@echo "the check failed on $(or $(HANDOFF_STALE_TOP),the views of the other corner), as it should"

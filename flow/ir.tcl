@@ -14,22 +14,41 @@ if {[file exists [file rootname $::env(IN)].spef]} {
   estimate_parasitics -placement
 }
 set_power_activity -global -activity $ir_activity
-with_output_to_variable cell_report {report_power}
-regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $cell_report -> total
-set power(cells) $total
-set power(memories) 0.0
-set power(partitions) 0.0
 
-# Memories at the specification's estimates, partitions at their own figure
+# Scale of every instance's power
+set scale 1.0
+if {[info exists ::env(IR_SCALE)] && $::env(IR_SCALE) ne ""} {
+  set scale $::env(IR_SCALE)
+}
+if {![string is double -strict $scale] || $scale <= 0} {
+  error "IR_SCALE must be a positive number, not '$scale'"
+}
+
+# Partition power at scale 1. A partition's report holds its figures at the
+# scale of its own run, so divide by that scale.
 set partition_power 0.0
 if {[info exists ::env(PARTITION_MW)] && $::env(PARTITION_MW) ne ""} {
   set partition_power [expr {$::env(PARTITION_MW) / 1e3}]
 } elseif {[info exists ::env(PARTITION_POWER)]} {
   set file [open $::env(PARTITION_POWER)]
-  set partition_power [expr {[dict get [read $file] total_mw] / 1e3}]
+  set figures [read $file]
   close $file
+  set partition_power [expr {[dict get $figures total_mw] / [dict get $figures scale] / 1e3}]
 }
+
+# Read each cell's own power
+with_output_to_variable cell_report {report_power -instances [get_cells *] -digits 6}
+set own_power [dict create]
+foreach line [split $cell_report \n] {
+  if {[regexp {^\s*\S+\s+\S+\s+\S+\s+([-+.0-9eE]+)\s+(\S+)$} $line -> watts name]} {
+    dict set own_power $name $watts
+  }
+}
+
+# Set every instance's power, memories at the specification's estimates
+array set power {cells 0.0 memories 0.0 partitions 0.0}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[dict exists $memory_power $master]} {
     set watts [dict get $memory_power $master]
@@ -37,23 +56,23 @@ foreach inst [$block getInsts] {
   } elseif {[info exists partition_master] && $master eq $partition_master} {
     set watts $partition_power
     set group partitions
+  } elseif {[dict exists $own_power $name]} {
+    set watts [dict get $own_power $name]
+    set group cells
   } else {
-    continue
+    error "no power reported for $name"
   }
-  set_pdnsim_inst_power -inst [$inst getName] -power $watts
-  with_output_to_variable own {report_power -instances [get_cells [$inst getName]]}
+  set watts [expr {$scale * $watts}]
+  set_pdnsim_inst_power -inst $name -power $watts
   set power($group) [expr {$power($group) + $watts}]
-  if {[regexp {^\s*\S+\s+\S+\s+\S+\s+(\S+)} [lindex [split [string trim $own] \n] end] -> computed]} {
-    set power(cells) [expr {$power(cells) - $computed}]
-  }
 }
 set total [expr {$power(cells) + $power(memories) + $power(partitions)}]
 set summary [open $reports/ir_power.txt w]
-puts $summary [format "activity %.2f\ncells_mw %.2f\nmemories_mw %.2f\npartitions_mw %.2f\ntotal_mw %.2f" \
-  $ir_activity [expr {1e3 * $power(cells)}] [expr {1e3 * $power(memories)}] [expr {1e3 * $power(partitions)}] [expr {1e3 * $total}]]
+puts $summary [format "scale %.4g\nactivity %.2f\ncells_mw %.3f\nmemories_mw %.3f\npartitions_mw %.3f\ntotal_mw %.3f" \
+  $scale $ir_activity [expr {1e3 * $power(cells)}] [expr {1e3 * $power(memories)}] [expr {1e3 * $power(partitions)}] [expr {1e3 * $total}]]
 close $summary
-puts [format "power at activity %.2f: cells %.2f mW, memories %.2f mW, partitions %.2f mW, total %.2f mW" \
-  $ir_activity [expr {1e3 * $power(cells)}] [expr {1e3 * $power(memories)}] [expr {1e3 * $power(partitions)}] [expr {1e3 * $total}]]
+puts [format "power at activity %.2f and scale %.4g: cells %.2f mW, memories %.2f mW, partitions %.2f mW, total %.2f mW" \
+  $ir_activity $scale [expr {1e3 * $power(cells)}] [expr {1e3 * $power(memories)}] [expr {1e3 * $power(partitions)}] [expr {1e3 * $total}]]
 
 # Solve each rail, from the bumps at the top and over the pins in a partition
 set summary [open $reports/ir_hot_spots.txt w]
@@ -78,7 +97,7 @@ foreach rail {VDD VSS} {
   close $file
   set drops [lsort -real -decreasing -index 0 $drops]
   set worst [lindex $drops 0 0]
-  puts $summary [format "%s: worst drop %.2f mV (%.2f%% of %.2f V)" $rail $worst [expr {$worst / 10.0 / $supply_voltage}] $supply_voltage]
+  puts $summary [format "%s: worst drop %.2f mV (%.3f%% of %.2f V) at scale %.4g" $rail $worst [expr {$worst / 10.0 / $supply_voltage}] $supply_voltage $scale]
   set kinds {}
   foreach drop $drops {
     lassign $drop millivolts name x y
