@@ -134,7 +134,9 @@ covers it, which gives its figure of excepted endpoints.
        shift period instead of the functional crossing bound.
 
 In ``shift`` the functional crossing bounds also match the ``scan_en`` copies
-above (56 and 3,054 endpoints), but the shift-period bound takes precedence.
+above (56 and 3,054 endpoints in the partition, 977 and 3,618 at the top),
+but the shift-period bound takes precedence. The sign-off runs of record count
+9,394 excepted endpoints in the partition and 14,617 at the top in all.
 
 .. list-table:: ``voq_engine``
    :header-rows: 1
@@ -182,8 +184,8 @@ above (56 and 3,054 endpoints), but the shift-period bound takes precedence.
    * - ``set_max_delay 10000 -ignore_clock_latency`` from ``fabric_clk``
        through ``scan_en`` to ``core_clk``, and the reverse
      - ``shift``
-     - the scan enables of the top's scan flip-flops and the partitions'
-       ``scan_en`` pins
+     - 2,888 and 943: the scan enables of the top's scan flip-flops and the
+       partitions' ``scan_en`` pins
      - As in the partition.
 
 Flow and view exceptions

@@ -77,3 +77,12 @@ Scan uses ``scan_en`` and ``test_mode``, both 0 in functional mode. There are
 ``fabric_clk``) and four for the top (three on ``core_clk``, one on
 ``fabric_clk``). Chains stay within one clock domain. The reset synchronizers
 and the AHB address-phase valid flag are not scanned.
+
+In shift both clocks run at 100 MHz from the tester, ``test_mode`` is held at
+1, and ``scan_en`` switches between shift and capture. The tester must drive
+``scan_en``, the scan inputs and both clocks from one timing generator, with
+``scan_en`` and the scan inputs settled within 4 ns of the shift edge. They
+may change from that edge on. Inside the block ``scan_en`` reaches the scan
+flip-flops 121 to 1,128 ps after its pin at SS (66 to 562 ps at FF), which
+leaves more than 4.5 ns of the shift period. The constraints document
+(Hawkbit-VOQ constraints) gives the budgets of every port in both modes.

@@ -1,0 +1,256 @@
+Hawkbit-VOQ static IR drop
+==========================
+
+The block takes VDD and VSS from a bump array at 50 um pitch onto the top's M9
+and M8 mesh. The top's M7 straps carry the supply down onto each partition's
+M6 pins, and the partition's own grid takes it from there to its cells and
+register files. The requirement is a static drop of at most 3% of 0.7 V on
+each rail at 1.25 times the virus power.
+
+A partition's grid hangs from the top's grid at its pins, so the drops of the
+two levels add. The limit is therefore shared out as the integration notes
+(Hawkbit-VOQ integration notes, Power) state: 0.6% for a partition and 1.8%
+for the top at the virus power. Together that is 2.4%, which becomes 3% at
+1.25 times the power. Each level's sign-off configuration holds its share as
+its IR limit.
+
+Method
+------
+
+The sign-off command's ``ir`` check decides. It solves each rail statically,
+with every instance drawing its average power as a constant current:
+
+- The partition is fed with ideal supplies on its 42 M6 pin shapes of each
+  rail, as the top's straps feed it.
+- The top is fed from the bumps, and each partition draws the power of its
+  own sign-off run as one instance.
+- The cells' power comes from the testbench's virus run, in which all pipes
+  are busy every cycle, the descriptors toggle, every VOQ crosses its
+  watermarks and every memory port is active. The activity is counted over
+  the run's steady state, from 2,211 to 8,261 ns. It comes from a simulation
+  without cell delays, so glitch power is left out.
+- The register files have no real power data. Sign-off adds the
+  specification's estimates (4 mW for each 128x64 and 1.5 mW for the 32x46)
+  to the placeholder figure of their Liberty view, which more than doubles
+  them. The figures below are therefore estimates on the high side.
+
+A static solve is linear in current. The drop at 1.25 times the power is
+exactly 1.25 times the drop at the virus power, so the figures at 1.25 times
+are the sign-off figures multiplied by 1.25. The flow's own solver, which can
+scale the power, confirms this (see Flow's solver below).
+
+================================ ============== ============== ==============
+Power in the virus run           Partition      Top            Block
+================================ ============== ============== ==============
+cells                            7.34 mW        5.99 mW        35.35 mW
+register files                   82.63 mW       19.02 mW       349.54 mW
+partitions                                      359.87 mW
+total                            89.97 mW       384.89 mW      384.89 mW
+================================ ============== ============== ==============
+
+Each 128x64 register file counts 5.52 mW from Liberty and 4.0 mW from the
+specification, and the 32x46 counts 4.97 mW and 1.5 mW. The figures are
+those of the sign-off runs of the final layouts (run r12), both of which
+passed.
+
+Results
+-------
+
+The table gives the worst drop of each rail as a share of 0.7 V. "Both" is
+the sum of the two levels' worst drops, an upper bound, since the worst spots
+of the two levels lie in different places.
+
+=============== ========= ========= ========= ========= ========= =========
+VDD             Limit     Sign-off  Limit     Sign-off  Flow      Flow
+                at 1.0    at 1.0    at 1.25   at 1.25   at 1.0    at 1.25
+=============== ========= ========= ========= ========= ========= =========
+partition       0.6%      0.440%    0.75%     0.550%    0.645%    0.807%
+top             1.8%      1.372%    2.25%     1.714%    1.713%    2.141%
+both            2.4%      1.811%    3%        2.264%    2.358%    2.948%
+=============== ========= ========= ========= ========= ========= =========
+
+=============== ========= ========= ========= ========= ========= =========
+VSS             Limit     Sign-off  Limit     Sign-off  Flow      Flow
+                at 1.0    at 1.0    at 1.25   at 1.25   at 1.0    at 1.25
+=============== ========= ========= ========= ========= ========= =========
+partition       0.6%      0.431%    0.75%     0.538%    0.638%    0.797%
+top             1.8%      1.348%    2.25%     1.684%    1.685%    2.107%
+both            2.4%      1.778%    3%        2.223%    2.323%    2.904%
+=============== ========= ========= ========= ========= ========= =========
+
+At 1.25 times the virus power the block's drop is 2.264% on VDD and 2.223% on
+VSS, which leaves 0.74 and 0.78 points of the 3% limit. The partition's worst
+spot is the profile memory (3.08 mV on VDD at (54.7, 36.9) um), with the
+cells west of state bank 4 near (85.5, 32.1) um 0.3 mV behind. The top's
+worst spots are the pins of ``u_pipe3`` on VDD (9.60 mV) and ``u_pipe0`` on
+VSS (9.43 mV). The die corners, and on VSS the status-table memory of bank 0,
+follow within 0.5 mV.
+
+Memory power at the specification's figures
+-------------------------------------------
+
+With the specification's figures alone, without the Liberty placeholder, a
+partition draws 7.34 + 8 x 4.0 + 1.5 = 40.84 mW, and the block 4 x 40.84 +
+5.99 + 2 x 4.0 = 177.35 mW. Taking the drop in proportion to the power, which
+scales the register files' share by their lower figure, gives:
+
+=============== =================== ===================
+Level           VDD at 1.0, 1.25    VSS at 1.0, 1.25
+=============== =================== ===================
+partition       0.200%, 0.250%      0.196%, 0.244%
+top             0.632%, 0.790%      0.621%, 0.776%
+both            0.832%, 1.040%      0.816%, 1.021%
+=============== =================== ===================
+
+These are estimates, not solver runs. The drop at a spot does not scale
+exactly with the total. The partition's worst spot sits on the profile memory,
+whose drop is mostly its own current, so it falls further than the total.
+The cells near (85.5, 32.1) um, whose drop owes more to the cells' own
+current, would then lead. The
+flow's solver, run on the top with 40.84 mW a partition, gives 1.10% on VDD
+and 0.98% on VSS, because there the top's own cells at its assumed activity
+lead (see below).
+
+Flow's solver
+-------------
+
+The layout flow has its own static solver, run on the final layout of each
+level:
+
+.. code-block:: text
+
+   make pipe-ir top-ir PARTITION_MW=89.968
+   rm build/pipe/reports/ir_power.txt
+   make pipe-ir top-ir PARTITION_MW=89.968 IR_SCALE=1.25
+
+``IR_SCALE`` multiplies the power of every instance, cells, register files and
+partitions alike, and the log, ``reports/ir_power.txt`` and
+``reports/ir_hot_spots.txt`` give it. The partition's run repeats only when
+its layout or scripts change, so you must remove its ``ir_power.txt`` before
+you run it at another scale.
+``PARTITION_MW`` is the partition's power at the virus power. The scale
+applies to it too, so at 1.25 each partition draws 112.46 mW. Without
+``PARTITION_MW``, the top takes the partition's own flow estimate at scale 1
+from the partition's report.
+
+The flow's solver does not use the virus run. It puts every cell at a
+switching activity of 0.2 and the register files at the specification's
+figures, so the partition draws 43.40 mW (9.90 mW in cells) and the top's own
+logic 22.63 mW (14.63 mW in cells). Its cells therefore draw more than in the
+virus run and its register files less. Its figures are a screen for layout
+changes, not the measure of the limit.
+
+The run at 1.25 times gives 1.25 times the drop of the run at 1.0 at every
+node of both levels, to the 1 uV resolution of the voltage files, which
+confirms the scaling of the sign-off figures. The flow's figures lie above the
+sign-off's by 0.21 points in the partition and 0.34 points at the top at the
+virus power, and by 0.26 and 0.43 points at 1.25 times. The gap comes from
+the flow's higher cell power, which moves its worst spot onto cells: in the
+partition the row of cells beside ``memory_clock_buffer_6`` at (86.5, 32.1) um
+(4.52 mV on VDD), and at the top the clock buffers and repair buffers in the
+north channel near (121.9, 182.2) um (11.99 mV). The partition's flow figure
+of 0.645% is above its 0.6% share, but only on the estimated activity. At
+the virus activity the same spot draws less and the sign-off figure is 0.440%.
+
+Hot spots cleared
+-----------------
+
+Each hot spot below was found by one of the two solvers, cleared by a change
+to the grid or to the clock-buffer placement, and measured again with the
+same solver. Drops are given as recorded, in mV or as a share of
+0.7 V. Slack is the worst setup slack at SS and the worst hold slack at FF on
+the core clock.
+
+Partition
+~~~~~~~~~
+
+========= ================================ ============= ============= ===================================
+Run       Spot                             VDD before,   VSS before,   Change
+                                           after         after
+========= ================================ ============= ============= ===================================
+r04       memory clock buffers together    2.00%, 0.42%  1.20%, 0.50%  each memory clock buffer placed
+          at a row end beside a memory                                 beside an M5 strap pair
+          halo (flow, 43.4 mW)
+r07       profile memory                   4.70, 3.08 mV 4.57, 3.01 mV M5 straps over the profile memory at
+          ``u_wred.u_profile`` at (54.7,                               a 0.5 um pitch, eight pairs instead
+          36.9) um (sign-off, virus run)                               of four
+r07       worst of the level               0.671%,       0.653%,       as above
+          (sign-off, virus run)            0.440%        0.431%
+========= ================================ ============= ============= ===================================
+
+========= ======================== ======================== ================================================
+Run       Setup before, after      Hold before, after       Source
+========= ======================== ======================== ================================================
+r04       not recorded, +45.8 ps   not recorded, +16.5 ps   after: run r03, the flow's routed report at the
+                                                            commit that holds the change
+r07       +44.6 ps, +50.2 ps       +16.3 ps, +15.0 ps       before: sign-off run r06; after: the sign-off
+                                                            ``slack`` check of run r07, on a layout that
+                                                            also gained its port buffers
+========= ======================== ======================== ================================================
+
+Top
+~~~
+
+========= ================================ ============= ============= ===================================
+Run       Spot                             VDD before,   VSS before,   Change
+                                           after         after
+========= ================================ ============= ============= ===================================
+r02       clock gate in the north channel, 2.02%, 1.75%  1.77%, 1.56%  M8 and M9 mesh straps from 1.6 to
+          the worst of the first grid                                  2.0 um, M7 pitch from 10.8 to
+          (flow, placed, 183 mW)                                       5.4 um, M5 straps over the memories
+                                                                       from 2.0 to 1.0 um pitch
+r04       memory clock buffer at a row end 1.33%, 1.25%  1.63%, 1.18%  each memory clock buffer placed
+          away from the straps (flow,                                  beside an M5 strap pair
+          195.5 mW)
+r09, r10  partitions, worst pin (flow,     15.95,        16.97,        M7 strap pairs over each partition
+          89.94 mW a partition)            11.10 mV      11.77 mV      at a 1.344 um pitch instead of one
+                                                                       pair every 5.4 um, and nine source
+                                                                       rows a bump instead of five
+r09, r10  die corners, row ends and fill   14.76 mV, not 16.11,        as above
+          (flow)                           recorded      11.60 mV
+r09, r10  clock buffers in the north       12.71,        12.57,        as above
+          channel (flow)                   11.78 mV      10.31 mV
+r09, r10  packer registers in the north    under 12.7,   under 16.1,   as above
+          channel (flow)                   11.95 mV      under 11.6 mV
+r09, r10  status-table memories (flow)     8.27, 7.40 mV 8.20, 7.39 mV as above
+r09, r10  worst of the level (sign-off,    2.73%, 1.37%  2.86%, 1.35%  as above
+          virus run)
+========= ================================ ============= ============= ===================================
+
+========= ======================== ======================== ================================================
+Run       Setup before, after      Hold before, after       Source
+========= ======================== ======================== ================================================
+r02       -1.2 ps, not recorded    not timed, not recorded  before: run r01, placed; nearest after: run r03,
+                                                            routed at the same commit, +32.3 ps and +17.8 ps
+r04       not recorded, +32.3 ps   not recorded, +17.8 ps   after: run r03, the flow's routed report at the
+                                                            commit that holds the change
+r09, r10  +29.3 ps, +36.3 ps       +13.1 ps, +19.2 ps       sign-off runs r09 and r10 (commit fb2a620), top
+                                                            on the partition's views
+========= ======================== ======================== ================================================
+
+In runs r09 and r10 the top's own paths went from 12.5 ps to 42.3 ps of setup
+slack in the flow's report. The placement changed with the new partition
+abstract of the same run, so this gain is not due to the grid.
+
+The records leave some figures out. Slack before the clock-buffer move of run
+r04 was not recorded at either level, nor the slack on the placed top right
+after the grid change of run r02. Run r02 gives the level's worst drop, not
+the clock gate's own, and run r09 gives no VDD figure for the die corners
+after the change. All drops before run r06 rest on the flow's estimated power,
+not on the virus run.
+
+Pictures
+--------
+
+``make pipe-ir-picture top-ir-picture`` draws both rails' drop over the
+straps from the last sign-off IR run, and the pictures are kept as
+``runs/pipe_ir_drop.png`` and ``runs/top_ir_drop.png``. They show the drop at
+the virus power. At 1.25 times every value is 1.25 times larger.
+
+.. figure:: ../runs/pipe_ir_drop.png
+
+   Static drop of VDD and VSS in the partition at the virus power.
+
+.. figure:: ../runs/top_ir_drop.png
+
+   Static drop of VDD and VSS at the top at the virus power.
