@@ -28,6 +28,9 @@ r10  voq_engine   sign-off     f9adb31           +37.1        0          +16.8  
 r10  flat         flat timing  f9adb31           +36.3 / +180 0          +16.9      n/a       n/a   n/a
 r11  voq_pipe     make signoff 7cfc758           +50.2        0          +15.0      0         0     109.3 x 73.4
 r11  voq_engine   make signoff 7cfc758           +37.1        0          +16.8      0         0     240.2 x 198.7
+r12  voq_pipe     sign-off     0685a38           +46.5        0          +14.5      0         0     109.3 x 73.4
+r12  voq_engine   sign-off     0685a38           +45.8        0          +17.3      0         0     240.2 x 198.7
+r12  flat         flat timing  0685a38           +35.2 / +139 0          +16.1      n/a       n/a   n/a
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a

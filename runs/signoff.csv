@@ -3,33 +3,33 @@ voq_engine,bench_latency_cycles,13
 voq_engine,bench_updates_per_cycle,4
 voq_engine,bench_virus_end_ns,8261
 voq_engine,bench_virus_start_ns,2211
-voq_engine,cell_area_um2,3866.51
+voq_engine,cell_area_um2,3807.92
 voq_engine,core_area_um2,47731
 voq_engine,die_area_um2,47731
-voq_engine,excepted_endpoints,3124
-voq_engine,exceptions,10
-voq_engine,hold_slack_ns,0.016816
-voq_engine,max_delays_ns,1
+voq_engine,excepted_endpoints,14617
+voq_engine,exceptions,11
+voq_engine,hold_slack_ns,0.017309
+voq_engine,max_delays_ns,11
 voq_engine,period_ns,1
-voq_engine,power_mw,385.015
-voq_engine,setup_slack_ns,0.037061
-voq_engine,synth_cells,17704
-voq_engine,timed_endpoints,18298
-voq_engine,wire_length_um,169527
+voq_engine,power_mw,384.887
+voq_engine,setup_slack_ns,0.045755
+voq_engine,synth_cells,17761
+voq_engine,timed_endpoints,22125
+voq_engine,wire_length_um,167820
 voq_pipe,bench_latency_cycles,13
 voq_pipe,bench_updates_per_cycle,4
 voq_pipe,bench_virus_end_ns,8261
 voq_pipe,bench_virus_start_ns,2211
-voq_pipe,cell_area_um2,2279.42
+voq_pipe,cell_area_um2,2273.75
 voq_pipe,core_area_um2,4683.56
 voq_pipe,die_area_um2,8026.7
-voq_pipe,excepted_endpoints,208
-voq_pipe,exceptions,10
-voq_pipe,hold_slack_ns,0.014955
-voq_pipe,max_delays_ns,1
+voq_pipe,excepted_endpoints,9394
+voq_pipe,exceptions,11
+voq_pipe,hold_slack_ns,0.014528
+voq_pipe,max_delays_ns,11
 voq_pipe,period_ns,1
-voq_pipe,power_mw,89.9445
-voq_pipe,setup_slack_ns,0.050206
+voq_pipe,power_mw,89.9677
+voq_pipe,setup_slack_ns,0.046545
 voq_pipe,synth_cells,12196
-voq_pipe,timed_endpoints,13848
-voq_pipe,wire_length_um,118993
+voq_pipe,timed_endpoints,16910
+voq_pipe,wire_length_um,119096

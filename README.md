@@ -8,101 +8,110 @@ merges their watermark events into 256-bit flow-status cells, keeps the shared
 DRAM-pool counters and holds the AHB-Lite registers. The block sustains four
 VOQ updates per core cycle.
 
-![Routed block: four partitions around the spine](runs/top_layout.png)
+![Routed block: four partitions around the spine, supply straps and wires not drawn](runs/top_layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and `doc/integration.rst` lists what the chip must
-provide. `doc/design_review.rst` records the review of the plan.
-
-## Status
-
-RTL freeze is declared at commit a0f65aa, the last change to `rtl/`. From here
-a change to the RTL goes in as an ECO with its own sign-off configuration.
-
-The partition `voq_pipe` is signed off: its whole sign-off run ends in SIGNOFF
-PASS (run r08). The top `voq_engine` is signed off too: its whole run, timed
-on the partition's views and with the partition's passing run in place, ends
-in SIGNOFF PASS (run r10), and the project's own checks pass on the same
-layouts. `make signoff` in a fresh checkout of commit 7cfc758 rebuilt both
-levels exactly and gave SIGNOFF PASS at both, with every own check passing
-(run r11). The layouts are those of commit f9adb31, whose flow this commit
-keeps; each figure below names its run, and the run table is
-`runs/index.rst`.
-
-Closed:
-- the specification, interface, integration notes and review table (`doc/`),
-  with every review case covered by a named test or run;
-- the RTL of both levels, with `POOL_COUNT` set to 20, frozen;
-- the testbench: all twelve runs pass on the RTL and on both levels'
-  synthesized and routed netlists from random starts; the virus run gives
-  4.0 updates per cycle and the uncontended latency is exactly 13 cycles;
-- coverage at sign-off: 99.1% of lines and 98.4% of branches in the partition,
-  99.5% and 98.7% at the top, with no exclusion; continuous integration runs it;
-- the flow to routed GDS for both levels, with scan, clock trees, fill and the
-  partition's views written one corner to a session;
-- static IR at the virus power: 0.440% in the partition and 1.37% at the top
-  (runs r08 to r10), with the hot spots recorded before and after;
-- the project's own checks: flat timing, insertion delay and skew, SLVT share,
-  the floorplan and scan check, scan shift through every chain and the
-  four-state reset simulation, each seen to fail on a bad input.
-
-Mutants pass at both levels: the partition's draw catches 30 of 30 and 17 of
-20 in control logic, the top's 29 of 30 and 18 of 20. The survivors are a
-state memory's read enable stuck at 1 while idle, which changes no output, a
-wrong pending bit set when an event is lost, a reset value of the pending scan
-pointer, and the end of the memory clear after reset.
-
-Open and known weaknesses:
-- the kit's DRC deck runs on a sample of windows (36 of the partition's 96
-  and 100 of the die's 500 with the default draw; two further draws, seeds 2
-  and 3, found nothing either), LVS traces metal and vias to the cells' pins
-  without device extraction, since the kit has no LVS deck, and the `rtl`
-  check settles 8 (partition) and 661 (top) of its compare points by random
-  simulation rather than proof (`equiv` proves both netlists with the scan
-  controls at 0);
-- core-clock skew is 84.0 ps flat against 100 ps, the smallest margin of the
-  clock targets;
-- under a sustained status-change rate above two table rows per cycle,
-  deferred statuses wait for idle issue slots (the specification states the
-  rate);
-- the flow's own constraints drop setup from `scan_en` and `test_mode`, which
-  the sign-off modes hold constant, so a switch between shift and capture is
-  not timed;
-- the register files have typical-only timing and a placeholder power model.
-  Sign-off adds the specification's estimate (4 mW per 128x64, 1.5 mW per
-  32x46) to the Liberty figure, so each register file counts about 9.4 mW and
-  a partition 89.9 mW; with the specification's figures alone it would be about
-  41 mW. Every power and IR figure is therefore an estimate, on the high side.
-
-The locked size limits read 48,000 cells for the partition and 36,000 for the
-top, twice the requirements' 24,000 and 18,000. The size check only bounds the
-netlist from above, so both levels pass it; the difference is noted here, not
-worked round.
+`doc/interface.rst`, the constraints and every timing exception in
+`doc/constraints.rst`, and `doc/integration.rst` lists what the chip must
+provide. `doc/design_review.rst` records the review of the plan. The timing
+report with the margin note, the IR report and the virus activity report are
+`doc/timing_report.rst`, `doc/ir_report.rst` and `doc/virus_activity.rst`.
 
 ## Targets
 
-"Flow" means the flow's own report; "sign-off" means the sign-off command's.
-Flat figures come from `make flat-timing` on both levels' routed netlists.
+Figures come from the sign-off runs of record (run r12, `signoff run
+--record`, on the layouts of commit 0685a38 with the sign-off configuration
+of this commit) and from the project's own checks on the same layouts. "Flat"
+means both levels' routed netlists and parasitics timed as one.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 4.0 updates per cycle | 4.0 | virus run, testbench |
-| Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench |
-| Core clock, setup uncertainty 30 ps | 1.0 GHz at SS | pipe +50.2 ps, top +37.1 ps (sign-off); flat +36.3 ps | r08, r10 |
-| Fabric clock, setup uncertainty 38 ps | 800 MHz at SS | flat +180.4 ps at SS | r10 |
-| Hold, uncertainty 8 ps | at SS and FF | pipe +15.0 ps, top +16.8 ps (sign-off); flat +16.9 ps | r08, r10 |
-| Insertion delay | at most 595 ps flat | 442.0 ps core, 297.2 ps fabric | r10 |
-| Skew | at most 100 ps flat | 84.0 ps core, 25.7 ps fabric | r10 |
-| SLVT share | at most 28% of cells | 1.5% pipe, 7.4% top, 3.4% block | r10 |
-| Starting utilization | 52% | 51.8% partition | r08 |
-| Static IR, partition | at most 0.6% | 0.440% VDD, 0.431% VSS (sign-off, virus) | r08 |
-| Static IR, top | at most 1.8% | 1.37% VDD, 1.35% VSS (sign-off, virus, 385.0 mW) | r10 |
-| DRC, LVS | none beyond a stock block's | pipe 0 and clean; top 0 and clean | r08, r10 |
-| Partition size | about 24,000 cells | 12,196 synthesized, 15,270 placed | r08 |
-| Top size | about 18,000 cells | 17,704 synthesized at 20 pools, 30,184 placed | r10 |
+| Throughput | at least 4.0 updates per cycle | 4.0 | virus run, r12 |
+| Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench, r12 |
+| Core clock, 1.0 GHz, setup uncertainty 30 ps | met at SS | pipe +46.5 ps, top +45.8 ps (sign-off); flat +35.2 ps | r12 |
+| Fabric clock, 800 MHz, setup uncertainty 38 ps | met at SS | flat +138.8 ps | r12 |
+| Hold, uncertainty 8 ps | met at SS and FF | pipe +14.5 ps, top +17.3 ps (sign-off, FF); flat +16.1 ps | r12 |
+| Scan shift, 100 MHz, `scan_en` timed | met at SS, TT, FF | flat `scan_en` setup +4,541 ps, hold +29.6 ps | r12 |
+| Insertion delay | at most 595 ps flat | 422.9 ps core, 288.9 ps fabric | r12 |
+| Skew | at most 100 ps flat | 72.7 ps core, 28.5 ps fabric | r12 |
+| SLVT share | at most 28% of cells | 1.7% partition, 3.2% top, 2.2% block | r12 |
+| Static IR at 1.25 times virus power, both levels | at most 3% per rail | VDD 2.26%, VSS 2.22% | r12 |
+| Static IR at virus power, partition | at most 0.6% | VDD 0.440%, VSS 0.431% (90.0 mW) | r12 |
+| Static IR at virus power, top | at most 1.8% | VDD 1.372%, VSS 1.348% (384.9 mW) | r12 |
+| Starting utilization | 52% | 51.8% partition | r12 |
+| Outline at RTL freeze | 8,030 and 47,740 um2 | 8,026.7 um2 partition, 47,731.0 um2 block | r12 |
+| DRC, LVS | none beyond a stock block's | 0 markers and clean at both levels | r12 |
+| Partition size | about 24,000 cells | 12,196 synthesized, 15,068 placed | r12 |
+| Top size | about 18,000 cells | 17,761 synthesized at 20 pools, 29,416 placed | r12 |
 
-The register files have typical-only timing and no real power data, so every
-figure that touches them is an estimate.
+The IR figure at 1.25 times adds the two levels' sign-off drops and scales
+them by 1.25, since the static solve is linear in current. The register files
+have typical-only timing and a placeholder power model, so every figure that
+touches them is an estimate (see below).
+
+## Status
+
+Both levels are signed off on the layouts of this flow: the partition's whole
+sign-off run ends in SIGNOFF PASS (28 passed) and the top's in SIGNOFF PASS
+(31 passed, the `frozen`, `levels` and `die_area_um2` goal included), both
+with `--record` (run r12). The project's own checks pass on the same layouts.
+RTL freeze stands at commit a0f65aa; nothing in `rtl/` has changed since.
+
+Closed:
+- the specification, interface, constraints and integration notes and the
+  review table (`doc/`), with every review case covered by a named test or
+  run; every timing exception with its endpoints, reason and backing in the
+  constraints document;
+- the RTL of both levels, with `POOL_COUNT` at 20, frozen;
+- the testbench: twelve runs pass on the RTL and on both levels' synthesized
+  and routed netlists; coverage 99.1% of lines and 98.4% of branches in the
+  partition, 99.5% and 98.7% at the top, with no exclusion; mutants 30 of 30
+  and 17 of 20 in control logic in the partition, 29 of 30 and 18 of 20 at
+  the top;
+- the flow to routed GDS for both levels, with scan, clock trees, fill, a
+  change stage after the finished layout (`make pipe-eco top-eco`, change
+  lists under `eco/`), and the partition's views written one corner to a
+  session;
+- `scan_en` timed in shift at both levels and flat, at SS, TT and FF;
+- static IR within both levels' shares and within 3% at 1.25 times virus
+  power on both rails;
+- the project's own checks, each seen to fail on a bad input: flat timing with
+  insertion, skew and parasitics, scan enable timing, SLVT share, the floorplan
+  and scan check, scan shift through every chain, the four-state reset
+  simulation, cells by kind, cells by unit and the change stage's stop.
+
+Open and known weaknesses:
+- the kit's DRC deck runs on a sample of windows (36 of the partition's 96
+  and 100 of the die's 500); LVS traces metal and vias to the cells' pins
+  without device extraction, since the kit has no LVS deck; the `rtl` check
+  settles 8 (partition) and 662 (top) of its compare points by random
+  simulation rather than proof (`equiv` proves both netlists with the scan
+  controls at 0);
+- the register files have typical-only timing and a placeholder power model.
+  Sign-off adds the specification's estimate (4 mW per 128x64, 1.5 mW per
+  32x46) to the Liberty figure, so the block counts 384.9 mW where the
+  specification's memory figures alone give about 177 mW. Every power and IR
+  figure is therefore an estimate, on the high side (Hawkbit-VOQ virus
+  activity);
+- the virus run crosses the first watermark of every VOQ, but its events
+  reach the status table with the code that the table already holds, so the
+  table's data, the packer and the flow-status port stay nearly idle in its
+  window, and the top's logic power is low;
+- under a sustained status-change rate above two table rows per cycle,
+  deferred statuses wait for idle issue slots (the specification states the
+  rate);
+- the top's own registers take `scan_en` along a chain of repair buffers
+  (1,128 ps at SS), with 4.5 ns of slack left;
+- the flow's 15 ps hold margin keeps about 3,300 hold buffers that the
+  constraints alone would not need (run r12);
+- mutant survivors: a state memory's read enable stuck at 1 while idle, which
+  changes no output, a wrong pending bit set when an event is lost, the reset
+  value of the pending scan pointer, and a pending clear on reset.
+
+The locked size limits read 48,000 cells for the partition and 36,000 for the
+top, twice the requirements' estimates of 24,000 and 18,000. They are a
+ceiling, because synthesis settings alone move the count; the specification
+(Sizing) gives the cells of every unit and the corrected planned size.
 
 ## Using the repository
 
@@ -122,9 +131,11 @@ floorplan and scan check, and ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS, with the partition's views and the
 top's bump sources, runs the whole sign-off of the partition and then of the
-top, and then the project's own checks (`make flat-timing slvt-share
-scan-shift reset-sim pipe-check-floorplan top-check-floorplan`). It takes
-about an hour on 15 cores. Each own check has a `-fails` target that runs it
+top, and then the project's own checks (`make flat-timing scan-enable-timing
+slvt-share scan-shift reset-sim pipe-check-floorplan top-check-floorplan
+cell-kinds`). It takes about an hour on 15 cores. `make handoff` then builds
+the views for chip integration (GDS, LEF, Liberty, netlists, SPEF, SDC and
+the virus activity of both levels, with a manifest) under `build/handoff`. Each own check has a `-fails` target that runs it
 on a broken input and passes only if the check fails there.
 
 The flow is driven by make, one target per level and stage, each stage saving
