@@ -418,7 +418,7 @@ see that each unit is present at full size. ``make unit-cells`` generates
 them: it synthesizes each level again with the libraries, excluded cells,
 register policy and constraints of the level's own synthesis, but keeps every
 module, optimized across its borders, and counts each module's cells over all
-its instances. The figures below come from commit 0b0acce. The plan gave
+its instances. The figures below come from ``make unit-cells`` at commit ebf2d6b. The plan gave
 sizes by level only, so the Planned column holds the level's estimate.
 
 ============================= ========================================================= ====== ====== =======
@@ -444,21 +444,21 @@ flat synthesis                ``voq_pipe``                                      
 Unit                  Modules                                                    Cells  Share Planned
 ===================== ========================================================= ====== ====== =======
 status merge          ``status_merge``                                              44   0.2%
-status table          ``status_bank`` (2)                                        3,474  19.0%
+status table          ``status_bank`` (2)                                        3,473  19.1%
 event skid buffers    ``event_skid`` (4)                                           456   2.5%
 packer                ``fs_packer``                                              1,743   9.6%
-pool counters         ``pool_counters``                                          8,691  47.7%
+pool counters         ``pool_counters``                                          8,671  47.6%
 AHB registers         ``ahb_regs``                                               1,894  10.4%
 configuration bridge  ``cfg_bridge``                                             1,840  10.1%
 memory wrappers       ``sram_128x64_1r1w`` (2)                                       2   0.0%
 reset and clock cells ``reset_sync`` (4), ``sync_2ff`` (3), ``clock_gate`` (52)     90   0.5%
 top glue              ``voq_engine``                                                 5   0.0%
-sum of units                                                                    18,239 100.0%
-flat synthesis        ``voq_engine``                                            17,704         18,000
+sum of units                                                                    18,218 100.0%
+flat synthesis        ``voq_engine``                                            17,761         18,000
 ===================== ========================================================= ====== ====== =======
 
 The units add up to 530 cells (4.3%) more than the partition's flat synthesis
-and 535 cells (3.0%) more than the top's. The build that keeps the modules
+and 457 cells (2.6%) more than the top's. The build that keeps the modules
 holds 81 register bits of the partition that no other unit reads (56 profile
 bits in ``voq_wred`` and 25 held entry bits in ``voq_state``), which the flat
 synthesis removes together with the 29 gates that load only them. The rest are
@@ -472,16 +472,16 @@ The plan now takes the measured sizes in place of the estimate:
 ========= ========== ============ ======== ================
 Level     Estimate   Synthesized  Placed   Sign-off ceiling
 ========= ========== ============ ======== ================
-partition 24,000     12,196       15,270   48,000
-top       18,000     17,704       30,184   36,000
-block     114,000    66,488       91,264
+partition 24,000     12,196       15,068   48,000
+top       18,000     17,761       29,416   36,000
+block     114,000    66,545       89,688
 ========= ========== ============ ======== ================
 
-The placed figures are those of the last routed layouts (runs r08 and r10),
-without fill, decap and tap cells. Placement adds buffers for the clock tree,
-hold, ports and repair (2,251 in a partition, 12,316 at the top), and
-inverters and tie cells (826 and 133). The scan swap replaces flip-flops one
-for one and adds none.
+The placed figures are those of the layouts of run r12, without fill, decap
+and tap cells. Placement adds buffers for the clock tree, hold, ports and
+repair (2,338 in a partition, 11,518 at the top), and tie cells. The scan swap
+replaces flip-flops one for one and adds none. The run record (run r12) gives
+the placed cells by kind.
 
 The partition estimate allowed about twice the logic that its units need. The
 VOQ state is held in the nine memories. Of the logic around them, a quarter is
