@@ -86,3 +86,34 @@ may change from that edge on. Inside the block ``scan_en`` reaches the scan
 flip-flops 121 to 1,128 ps after its pin at SS (66 to 562 ps at FF), which
 leaves more than 4.5 ns of the shift period. The constraints document
 (Hawkbit-VOQ constraints) gives the budgets of every port in both modes.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of ``voq_engine``, the block that the chip
+places, and of ``voq_pipe`` into ``build/handoff``, with a manifest that gives
+each file's checksum and generator and the commit:
+
+============================= ========================================================
+View                          Contents
+============================= ========================================================
+``.gds``                      the layout, register files as the kit's black boxes
+``.lef``                      the abstract: signal pins on the die edges, the M9
+                              straps of the supply mesh as ``VDD`` and ``VSS`` pins,
+                              every other shape as an obstruction
+``_SS.lib`` to ``_FF.lib``    timing in the functional mode, written flat over both
+                              levels' routed netlists and parasitics, one corner at a
+                              time, without the port drivers
+``.v``, ``_logic.v``          the routed netlist with and without fill and tap cells
+``.spef``                     parasitics of the kit's one extraction corner
+``_func.sdc``, ``_shift.sdc`` the constraints of each mode, written out to stand alone
+``_activity.tcl``             each net's toggle rate and duty in the virus run, as
+                              power and IR used them
+``_signoff.json``             the sign-off report of the level
+============================= ========================================================
+
+The block's timing views carry no on-chip variation derate, so the chip
+applies its own derate to the block as to any other cell. They were checked
+against flat timing of the same layout at SS and FF, port group by port
+group, and agree within 1 ps. The timing report, the IR report and the virus
+activity report go along in ``docs/``.
