@@ -119,12 +119,13 @@ close $report
 set nets [llength [$block getNets]]
 puts [format "parasitics: %d of %d nets without parasitics, %d unconnected, %d unloaded, %d tie cells, %d loaded (listed in %s)" \
   [llength $drivers] $nets {*}[dict values $classes] ${prefix}_parasitics.rpt]
+# Count a loaded net without parasitics as a failure, and time on, so that
+# the run still reports every other figure
+set failures 0
 if {[dict get $classes loaded]} {
   puts "fail: [dict get $classes loaded] loaded nets without parasitics in $mode at $corner"
-  exit 1
+  incr failures
 }
-
-set failures 0
 
 # Setup and hold slack of each clock's paths, then of every path group
 proc slack_line {label side ends} {
