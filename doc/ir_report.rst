@@ -25,8 +25,9 @@ with every instance drawing its average power as a constant current:
 - The top is fed from the bumps, and each partition draws the power of its
   own sign-off run as one instance.
 - The cells' power comes from the testbench's virus run, in which all pipes
-  are busy every cycle, the descriptors toggle, every VOQ crosses its
-  watermarks and every memory port is active. The activity is counted over
+  are busy every cycle, the descriptors toggle, every VOQ crosses its first
+  watermark and every memory's enables are active (the virus activity report,
+  Hawkbit-VOQ virus activity, gives what the run reaches). The activity is counted over
   the run's steady state, from 2,211 to 8,261 ns. It comes from a simulation
   without cell delays, so glitch power is left out.
 - The register files have no real power data. Sign-off adds the

@@ -135,8 +135,9 @@ top, and then the project's own checks (`make flat-timing scan-enable-timing
 slvt-share scan-shift reset-sim pipe-check-floorplan top-check-floorplan
 cell-kinds`). It takes about an hour on 15 cores. `make handoff` then builds
 the views for chip integration (GDS, LEF, Liberty, netlists, SPEF, SDC and
-the virus activity of both levels, with a manifest) under `build/handoff`. Each own check has a `-fails` target that runs it
-on a broken input and passes only if the check fails there.
+the virus activity of both levels, with a manifest) under `build/handoff`.
+Each own check has a `-fails` target that runs it on a broken input and
+passes only if the check fails there.
 
 The flow is driven by make, one target per level and stage, each stage saving
 a database and a DEF under `build/` (for example `make pipe-place`,
@@ -149,8 +150,9 @@ of its inputs changes.
 | `sim/` | simulation models of the register files |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `flow/` | constraints by level and mode, and one script per flow stage |
+| `eco/` | the change list of each level, applied to the finished layout |
 | `tools/` | the tool invocations and the synthesis script |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and the open items |
 | `runs/` | the run table, run records and report excerpts |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, constraints, integration notes, design review, reports, release note |
