@@ -66,10 +66,10 @@ its own and lets repair buffer the new wires::
    repair design
 
 Repair resized the four branch buffers and added six on the two longest
-wires. Fifteen nets were routed again (``scan_en``, ``eco_branch_net_1`` to
-``_4``, ``net3342``, ``net8297``, ``net8505``, ``net10348`` and
-``net14114`` to ``net14119``), with no router marker and no cell moved. The
-stage's own table, in the flow's constraints:
+wires. Two buffers that had fed only a partition's pin were left without a
+load and were removed (``load_slew8578``, ``load_slew10421``). Fifteen nets
+were routed again, with no router marker and no cell moved. The stage's own
+table, in the flow's constraints:
 
 ========================== ======== ========
 Figure (ps)                Before   After
@@ -90,15 +90,16 @@ flat-timing`` with ``FINAL=11_finish`` and then as built) in ``shift``:
 ======================================= ================= =================
 Figure                                  Before            After
 ======================================= ================= =================
-``scan_en`` setup WNS, SS / FF          4139.8 / 5041.8   4541.2 / 5256.1
+``scan_en`` setup WNS, SS / FF          4139.8 / 5041.8   4541.1 / 5256.1
 ``scan_en`` hold WNS, SS / FF           65.4 / 27.1       70.4 / 29.6
-tree latency at SS                      115.4 to 1518.5   121.0 to 1127.7
-tree latency at FF                      62.8 to 763.7     65.7 to 562.3
+tree latency at SS                      115.4 to 1518.5   121.0 to 1127.8
+tree latency at FF                      62.8 to 763.7     65.7 to 562.4
 ======================================= ================= =================
 
 The sign-off command's ``frozen`` check compares the top's final layout with
 ``11_finish``: ports, logic, clock tree, pins and outline unchanged, 10 cells
-added, 15 nets rerouted.
+added, 2 removed, 18 nets rerouted (its count includes the nets of the
+removed buffers).
 
 The longest branch of the tree is now the top's own: its registers still sit
 on the chain of repair buffers, with 1,127.7 ps of latency at SS and more than
@@ -117,11 +118,11 @@ Level, corner    Setup WNS ps   Hold WNS ps   Latency ps              Buffers
 voq_pipe SS      5231.4         71.1          130.7 to 559.6          120
 voq_pipe TT      5483.5         49.7          90.7 to 374.6           120
 voq_pipe FF      5615.3         33.3          68.1 to 273.5           120
-voq_engine SS    4538.3         68.4          121.0 to 1127.7         586
-voq_engine TT    5000.0         47.4          85.6 to 761.1           586
-voq_engine FF    5256.2         29.9          65.7 to 562.3           586
-flat SS          4541.2         70.4          121.0 to 1127.7         1,066
-flat FF          5256.1         29.6          65.7 to 562.3           1,066
+voq_engine SS    4538.2         68.4          121.0 to 1127.8         584
+voq_engine TT    5000.0         47.4          85.6 to 761.1           584
+voq_engine FF    5256.2         29.9          65.7 to 562.4           584
+flat SS          4541.1         70.4          121.0 to 1127.8         1,064
+flat FF          5256.1         29.6          65.7 to 562.4           1,064
 ================ ============== ============= ======================= ========
 
 At the top the partitions' pins see ``scan_en`` 99.8 to 196.8 ps after the
