@@ -31,6 +31,8 @@ r11  voq_engine   make signoff 7cfc758           +37.1        0          +16.8  
 r12  voq_pipe     sign-off     0685a38           +46.5        0          +14.5      0         0     109.3 x 73.4
 r12  voq_engine   sign-off     0685a38           +45.8        0          +17.3      0         0     240.2 x 198.7
 r12  flat         flat timing  0685a38           +35.2 / +139 0          +16.1      n/a       n/a   n/a
+r13  voq_pipe     release      1cf3cc0           +46.5        0          +14.5      0         0     109.3 x 73.4
+r13  voq_engine   release      1cf3cc0           +45.8        0          +17.3      0         0     240.2 x 198.7
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
@@ -41,4 +43,5 @@ their slack is the sign-off command's (setup at SS, hold at FF, the top on the
 partition's views), the overflow column gives the sign-off router checker's
 markers (starred where they were not overflow but keepout faults), and DRC is
 the kit's deck. ``runs/signoff.csv`` holds the figures of the last recorded
-run of each level, written by ``signoff run --record``.
+run of each level, written by ``signoff run --record``. Run r13 is ``make
+signoff`` with the release bars in a fresh checkout, then ``make handoff``.

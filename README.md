@@ -51,11 +51,18 @@ touches them is an estimate (see below).
 
 ## Status
 
-Both levels are signed off on the layouts of this flow: the partition's whole
-sign-off run ends in SIGNOFF PASS (28 passed) and the top's in SIGNOFF PASS
-(31 passed, the `frozen`, `levels` and `die_area_um2` goal included), both
-with `--record` (run r12). The project's own checks pass on the same layouts.
-RTL freeze stands at commit a0f65aa; nothing in `rtl/` has changed since.
+This is release 1.0 (tag `1.0`, release note `doc/release.rst`). Both
+levels are signed off: the partition's whole sign-off run ends in SIGNOFF
+PASS (28 passed) and the top's in SIGNOFF PASS (31 passed, the `frozen`,
+`levels` and `die_area_um2` goal included), both with `--record` (run r12).
+The release run (run r13) rebuilt both levels in a fresh checkout of commit
+1cf3cc0 with `make signoff SIGNOFF_FLAGS=--release`, which ended in SIGNOFF
+PASS at both levels with nothing open and every own check passing, and gave
+the same layouts byte for byte and the same figures; `make handoff` then wrote
+and checked the hand-off views. The commits after 1cf3cc0 change documents,
+run records and the flat timing script's handling of a broken input, which
+was run again there. RTL freeze stands at commit a0f65aa; nothing in `rtl/`
+has changed since.
 
 Closed:
 - the specification, interface, constraints and integration notes and the
