@@ -109,8 +109,8 @@ Open and known weaknesses:
   rate);
 - the top's own registers take `scan_en` along a chain of repair buffers
   (1,128 ps at SS), with 4.5 ns of slack left;
-- the flow's 15 ps hold margin keeps about 3,300 hold buffers that the
-  constraints alone would not need (run r12);
+- the flow's 15 ps hold margin keeps hold buffers that the constraints alone
+  would not need, about 700 in each partition and 2,600 at the top (run r12);
 - mutant survivors: a state memory's read enable stuck at 1 while idle, which
   changes no output, a wrong pending bit set when an event is lost, the reset
   value of the pending scan pointer, and a pending clear on reset.
