@@ -8,7 +8,7 @@ partitions, routed in ASAP7 at 1.0 GHz and signed off at both levels.
 Contents
 --------
 
-The release is the repository at the commit tagged ``1.0``. It holds:
+The release is the repository at commit c3d8ecd. It holds:
 
 - the RTL of both levels (``rtl/``), frozen since commit a0f65aa, with the
   simulation models of the register files (``sim/``);

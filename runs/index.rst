@@ -45,3 +45,6 @@ markers (starred where they were not overflow but keepout faults), and DRC is
 the kit's deck. ``runs/signoff.csv`` holds the figures of the last recorded
 run of each level, written by ``signoff run --record``. Run r13 is ``make
 signoff`` with the release bars in a fresh checkout, then ``make handoff``.
+
+Releases are listed by commit, with the runs that give their figures, in
+``runs/releases.rst``.

@@ -51,7 +51,7 @@ touches them is an estimate (see below).
 
 ## Status
 
-This is release 1.0 (tag `1.0`, release note `doc/release.rst`). Both
+This is release 1.0 (commit c3d8ecd; release note `doc/release.rst`, releases by commit in `runs/releases.rst`). Both
 levels are signed off: the partition's whole sign-off run ends in SIGNOFF
 PASS (28 passed) and the top's in SIGNOFF PASS (31 passed, the `frozen`,
 `levels` and `die_area_um2` goal included), both with `--record` (run r12).
