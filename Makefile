@@ -253,12 +253,40 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 top_PICTURE_OPTIONS = --partition-def $(BUILD)/pipe/final.def
 $(BUILD)/top/layout.png: $(BUILD)/pipe/final.def
 
-$(BUILD)/%/layout.png: $(BUILD)/%/final.def flow/picture.py
+$(BUILD)/%/layout.png: $(BUILD)/%/final.def $(BUILD)/%/1_synth.v $(RTL_FILES) flow/picture.py
 	@echo "picture of $($*_TOP)"
-	@$(PICTURE_PYTHON) flow/picture.py block --def $< --lefs $($*_LEFS) $($*_PICTURE_OPTIONS) --width 1000 --out $@
+	@$(PICTURE_PYTHON) flow/picture.py block --def $< --lefs $($*_LEFS) $($*_PICTURE_OPTIONS) \
+	  --synthesized $(BUILD)/$*/1_synth.v --rtl $($*_RTL) --width 1000 --out $@
 
 # Supply drop of both rails over the straps, from the last sign-off IR run
 SIGNOFF_RESULTS ?= build/signoff
+
+# Virus activity tables of the report, from the last sign-off run of each
+# level beside an earlier run's (VIRUS_BEFORE, such as the results of the
+# release before); VIRUS_RUN and VIRUS_BEFORE_RUN name the two runs
+VIRUS_RUN ?= latest
+VIRUS_BEFORE ?= $(SIGNOFF_RESULTS)
+VIRUS_BEFORE_RUN ?= $(VIRUS_RUN)
+VIRUS_FAILS = $(BUILD)/virus_activity_fails
+
+.PHONY: virus-activity virus-activity-fails
+virus-activity:
+	@scripts/virus_activity signoff/voq_pipe.toml $(SIGNOFF_RESULTS)/voq_pipe --run $(VIRUS_RUN) \
+	  --before $(VIRUS_BEFORE)/voq_pipe --before-run $(VIRUS_BEFORE_RUN) --rst doc/virus_activity_pipe.inc
+	@scripts/virus_activity signoff/voq_engine.toml $(SIGNOFF_RESULTS)/voq_engine --run $(VIRUS_RUN) \
+	  --before $(VIRUS_BEFORE)/voq_engine --before-run $(VIRUS_BEFORE_RUN) --rst doc/virus_activity_top.inc
+
+# Five broken copies of the partition's results: each must stop the report
+virus-activity-fails:
+	@mkdir -p $(VIRUS_FAILS)
+	@for mode in garbled stray empty memory port; do \
+	  tclsh tests/cases/virus_activity_bad_results.tcl $$mode $(SIGNOFF_RESULTS)/voq_pipe $(VIRUS_FAILS)/$$mode || exit 1; \
+	  if scripts/virus_activity signoff/voq_pipe.toml $(VIRUS_FAILS)/$$mode > $(VIRUS_FAILS)/$$mode.log 2>&1; then \
+	    tail -3 $(VIRUS_FAILS)/$$mode.log; echo "the activity report passed broken results ($$mode)"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(VIRUS_FAILS)/$$mode.log; \
+	done
+	@echo "the activity report failed on all five broken results, as it should"
 
 # ir_picture_rule LEVEL
 define ir_picture_rule

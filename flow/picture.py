@@ -17,7 +17,17 @@ def say(message):
 
 
 def fail(message):
-    sys.exit(f"picture: {message}")
+    sys.exit(f"FAIL picture: {message}")
+
+
+def read_text(path, what):
+    if not os.path.isfile(path):
+        fail(f"no {what} {path}")
+    try:
+        with open(path) as file:
+            return file.read()
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"cannot read {what} {path}: {error}")
 
 
 # Read the kit and partition views
@@ -25,24 +35,31 @@ def fail(message):
 def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
-        if not os.path.isfile(path):
-            fail(f"no LEF file {path}")
         macro = None
-        with open(path) as file:
-            for line in file:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO" and len(words) > 1:
-                    macro = words[1]
-                    sizes[macro] = [0.0, 0.0, ""]
-                elif macro and words[0] == "CLASS" and not sizes[macro][2]:
-                    sizes[macro][2] = " ".join(words[1:]).rstrip(" ;")
-                elif macro and words[0] == "SIZE" and len(words) >= 4:
-                    sizes[macro][0] = float(words[1])
-                    sizes[macro][1] = float(words[3])
-                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
+        pin = None
+        for line in read_text(path, "LEF file").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                macro = words[1]
+                sizes[macro] = [0.0, 0.0, "", {}]
+            elif macro and words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+                sizes[macro][3][pin] = ["", "SIGNAL"]
+            elif pin and words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                sizes[macro][3][pin][0 if words[0] == "DIRECTION" else 1] = words[1].rstrip(";")
+            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif macro and words[0] == "CLASS" and not sizes[macro][2]:
+                sizes[macro][2] = " ".join(words[1:]).rstrip(" ;")
+            elif macro and words[0] == "SIZE" and len(words) >= 4:
+                sizes[macro][0] = float(words[1])
+                sizes[macro][1] = float(words[3])
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    if not sizes:
+        fail(f"no macros in the LEF files {' '.join(paths)}")
     return sizes
 
 
@@ -73,36 +90,45 @@ def statements(file, end):
         if words and words[-1] == ";":
             yield words
             words = []
+    fail(f"{file.name} ends before {end}")
 
 
 def read_def(path, lef_sizes, wanted=("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS")):
     if not os.path.isfile(path):
         fail(f"no DEF file {path}")
     layout = {"units": 1000, "die": None, "design": "", "components": [], "pins": [],
-              "blockages": [], "wires": []}
-    with open(path) as file:
-        for line in file:
-            words = line.split()
-            if not words:
-                continue
-            key = words[0]
-            if key == "DESIGN":
-                layout["design"] = words[1]
-            elif key == "UNITS":
-                layout["units"] = int(words[3])
-            elif key == "DIEAREA":
-                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
-                layout["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
-            elif key in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and len(words) > 1:
-                reader = {"COMPONENTS": read_components, "PINS": read_pins, "BLOCKAGES": read_blockages,
-                          "SPECIALNETS": read_special_nets}.get(key)
-                if key in wanted and reader:
-                    reader(statements(file, "END " + key), layout, lef_sizes)
-                else:
-                    for _ in statements(file, "END " + key):
-                        pass
+              "blockages": [], "wires": [], "nets": [], "sections": set()}
+    try:
+        with open(path) as file:
+            for line in file:
+                words = line.split()
+                if not words:
+                    continue
+                key = words[0]
+                if key == "DESIGN":
+                    layout["design"] = words[1]
+                elif key == "UNITS":
+                    layout["units"] = int(words[3])
+                elif key == "DIEAREA":
+                    numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    layout["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]),
+                                     max(numbers[1::2]))
+                elif key in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and len(words) > 1:
+                    layout["sections"].add(key)
+                    reader = {"COMPONENTS": read_components, "PINS": read_pins, "BLOCKAGES": read_blockages,
+                              "SPECIALNETS": read_special_nets, "NETS": read_nets}.get(key)
+                    if key in wanted and reader:
+                        reader(statements(file, "END " + key), layout, lef_sizes)
+                    else:
+                        for _ in statements(file, "END " + key):
+                            pass
+    except (OSError, UnicodeDecodeError, ValueError, IndexError) as error:
+        fail(f"cannot read the DEF file {path}: {error}")
     if layout["die"] is None:
         fail(f"{path} has no DIEAREA")
+    for section in ("COMPONENTS", "NETS"):
+        if section in wanted and section not in layout["sections"]:
+            fail(f"{path} has no {section} section")
     return layout
 
 
@@ -117,7 +143,7 @@ def read_components(items, layout, lef_sizes):
             continue
         if master not in lef_sizes:
             fail(f"no LEF view of {master}, placed as {name}")
-        width, height, kind = lef_sizes[master]
+        width, height, kind = lef_sizes[master][:3]
         box = placed_box(x, y, orient, round(width * units), round(height * units))
         layout["components"].append({"name": name, "master": master, "class": kind, "orient": orient, "box": box})
 
@@ -178,6 +204,17 @@ def read_special_nets(items, layout, lef_sizes):
                 box = (min(x1, x2) - (half if x1 == x2 else 0), min(y1, y2) - (half if y1 == y2 else 0),
                        max(x1, x2) + (half if x1 == x2 else 0), max(y1, y2) + (half if y1 == y2 else 0))
                 layout["wires"].append({"net": net, "layer": layer, "width": width, "shape": shape, "box": box})
+
+
+def read_nets(items, layout, lef_sizes):
+    for words in items:
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        end = next((index for index, word in enumerate(words) if word == "+"), len(words))
+        pins = []
+        for index in range(2, end - 3):
+            if words[index] == "(" and words[index + 3] == ")":
+                pins.append((words[index + 1], words[index + 2]))
+        layout["nets"].append((words[1], use, pins))
 
 
 # Drawing on a KLayout view
@@ -250,18 +287,15 @@ def text_width(string, size):
 
 # Names and colours
 
-PALETTE = ["#4e79a7", "#59a14f", "#b07aa1", "#76b7b2", "#edc948", "#9c755f", "#ff9da7", "#17becf",
-           "#bcbd22", "#393b79", "#8c6d31", "#637939"]
+PALETTE = ["#edc948", "#bcbd22", "#59a14f", "#76b7b2", "#b07aa1", "#ff9da7", "#17becf", "#9c755f",
+           "#4e79a7", "#8c6d31", "#637939", "#7b4173", "#393b79"]
 MACRO_COLORS = ["#e15759", "#f28e2b", "#d37295", "#b6992d"]
 PIN_COLORS = ["#1f77b4", "#d62728", "#2ca02c", "#9467bd", "#8c564b", "#e377c2", "#17becf", "#bcbd22",
               "#ff7f0e", "#6b6ecf", "#393b79", "#637939"]
-UNNAMED = "other cells"
+KIND_COLORS = {"clock_tree": "#000000", "hold": "#a8a8a8", "port": "#c9a66b", "repair": "#6e6e6e",
+               "change": "#d62728", "tie": "#d2d2d2"}
+OTHER_COLOR = "#ff00ff"
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL|FILL|TAP)", re.IGNORECASE)
-
-
-def module_of(name):
-    first = re.split(r"[./]", name.replace("\\", ""), maxsplit=1)[0]
-    return first if first.startswith("u_") and first != name else UNNAMED
 
 
 def memory_tag(name):
@@ -287,6 +321,310 @@ def is_block(component):
 def is_physical(component):
     return bool(PHYSICAL.match(component["master"])) or "SPACER" in component["class"] \
         or "WELLTAP" in component["class"] or component["name"].startswith("PHY_")
+
+
+# Units and the cells that the flow adds
+
+# Units of each level by module, as in the specification under Sizing, Cells by unit. The
+# event queue is drawn apart from the watermark.
+UNITS = {
+    "voq_pipe": [
+        ("input buffers", ["voq_input_buffer"]),
+        ("arbiter and credits", ["voq_arbiter"]),
+        ("state pipeline and forwarding", ["voq_state"]),
+        ("WRED and average", ["voq_wred"]),
+        ("admission", ["voq_admission"]),
+        ("result queue", ["voq_result_queue"]),
+        ("watermark", ["voq_watermark"]),
+        ("event queue", ["voq_event_queue"]),
+        ("pending bits and refresh scan", ["voq_pending"]),
+        ("profile write path", ["voq_profile_write"]),
+        ("memory wrappers", ["sram_128x64_1r1w", "sram_32x46_1r1w"]),
+        ("reset and clock cells", ["reset_sync", "sync_2ff", "clock_gate"]),
+        ("partition glue", ["voq_pipe"]),
+    ],
+    "voq_engine": [
+        ("status merge", ["status_merge"]),
+        ("status table", ["status_bank"]),
+        ("event skid buffers", ["event_skid"]),
+        ("packer", ["fs_packer"]),
+        ("pool counters", ["pool_counters"]),
+        ("AHB registers", ["ahb_regs"]),
+        ("configuration bridge", ["cfg_bridge"]),
+        ("memory wrappers", ["sram_128x64_1r1w"]),
+        ("reset and clock cells", ["reset_sync", "sync_2ff", "clock_gate"]),
+        ("top glue", ["voq_engine"]),
+    ],
+}
+
+# Units whose registers vote for the module around them
+SERVING = ("memory wrappers", "reset and clock cells")
+
+# Added cells, with the kinds and names of scripts/cell_kinds.tcl
+FLOW_KINDS = [("clock_tree", "clock tree buffers and inverters"), ("hold", "hold buffers"),
+              ("port", "port buffers"), ("repair", "repair buffers"), ("change", "change-list buffers"),
+              ("tie", "tie cells")]
+
+# Logic levels searched for registers
+REACH = 4
+
+# Scan pins, left out of the connectivity
+TEST_PINS = ("SI", "SE")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_hierarchy(paths):
+    bodies = {}
+    for path in paths:
+        text = read_text(path, "RTL file")
+        text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        for part in re.split(r"\bendmodule\b", text):
+            header = re.search(r"\bmodule\s+(\w+)", part)
+            if header:
+                bodies[header.group(1)] = part[header.end():]
+    if not bodies:
+        fail(f"no modules in the RTL files {' '.join(paths)}")
+
+    # Find each instance of a module by its module name, past any parameters
+    names = "|".join(sorted(bodies, key=len, reverse=True))
+    parameters = r"#\s*\((?:[^()]|\((?:[^()]|\([^()]*\))*\))*\)\s*"
+    pattern = re.compile(rf"(?<![\w$.])({names})\s*(?:{parameters})?(\w+)\s*\(")
+    return {module: {instance: child for child, instance in pattern.findall(body)}
+            for module, body in bodies.items()}
+
+
+def read_synthesized(path):
+    text = read_text(path, "synthesized netlist")
+    contents = {}
+    module = None
+    for line in text.splitlines():
+        header = re.match(r"\s*module\s+([\w$]+)", line)
+        if header:
+            module = header.group(1)
+            contents[module] = []
+        elif re.match(r"\s*endmodule", line):
+            module = None
+        elif module:
+            cell = re.match(r"\s*([A-Za-z_][\w$]*)\s+\\?([^\s(]+)\s*\($", line)
+            if cell and cell.group(1) not in ("module", "input", "output", "inout", "wire", "reg", "assign"):
+                contents[module].append((cell.group(1), cell.group(2)))
+    return contents
+
+
+def synthesized_names(contents, top, path):
+    if top not in contents:
+        fail(f"{path} holds no module {top}")
+
+    # Flatten the kept modules into the names that the layout gives their cells
+    names = set()
+    pending = [(top, "")]
+    while pending:
+        module, prefix = pending.pop()
+        for cell, name in contents[module]:
+            if cell in contents:
+                pending.append((cell, f"{prefix}{name}/"))
+            else:
+                names.add(prefix + name)
+    if not names:
+        fail(f"{path} holds no cells of {top}")
+    return names
+
+
+def unit_table(design, hierarchy, blocks):
+    if design not in UNITS:
+        fail(f"no units are known for {design}")
+    if design not in hierarchy:
+        fail(f"the RTL holds no module {design}")
+    units = {module: unit for unit, modules in UNITS[design] for module in modules}
+
+    # Check that every module under the level, partitions apart, belongs to a unit
+    pending = [design]
+    seen = set()
+    while pending:
+        module = pending.pop()
+        if module in seen or (module in blocks and module != design):
+            continue
+        seen.add(module)
+        if module not in units:
+            fail(f"module {module} under {design} belongs to no unit")
+        pending.extend(child for child in hierarchy[module].values() if child in hierarchy)
+
+    # Fail on a unit module missing from the RTL, since its cells would go to the module around it
+    for module in units:
+        if module not in seen:
+            fail(f"module {module} of unit {units[module]} is not under {design} in the RTL")
+    return units
+
+
+def module_path(name, design, hierarchy):
+    modules = [design]
+    for part in re.split(r"[./]", plain(name))[:-1]:
+        child = hierarchy[modules[-1]].get(part)
+        if child in hierarchy:
+            modules.append(child)
+    return modules
+
+
+def flow_kind(component, leaf, inserted, drives_clock):
+    master = component["master"]
+    buffer = re.match(r"(BUF|INV|CKINV)", master)
+    if re.match(r"TIE(HI|LO)", master):
+        return "tie"
+    if not inserted:
+        return None
+    if buffer and drives_clock and re.match(r"(clkbuf_|memory_clock_buffer_)", leaf):
+        return "clock_tree"
+    if master.startswith("BUF") and re.fullmatch(r"hold\d+", leaf):
+        return "hold"
+    if master.startswith("BUF") and re.fullmatch(r"(input|output)\d+", leaf):
+        return "port"
+    if buffer and re.fullmatch(r"(rebuffer|split|wire|max_cap|load_slew|max_length)\d+", leaf):
+        return "repair"
+    if master.startswith("BUF") and re.fullmatch(r"(eco_buffer(_?\d+)?|eco_branch_buffer_\d+)", leaf):
+        return "change"
+    return None
+
+
+def attribute(layout, sizes, hierarchy, synthesized, partition_masters):
+    design = layout["design"]
+    units = unit_table(design, hierarchy, partition_masters)
+    components = [component for component in layout["components"] if not is_physical(component)]
+    index = {component["name"]: number for number, component in enumerate(components)}
+
+    # Connect the cells, without clock nets and scan pins
+    sinks = [[] for _ in components]
+    drivers = [[] for _ in components]
+    drives_clock = set()
+    for net, use, pins in layout["nets"]:
+        source, loads = [], []
+        for instance, pin in pins:
+            if instance == "PIN":
+                continue
+            if instance not in index:
+                fail(f"net {net} names {instance}, which the layout lacks")
+            master = components[index[instance]]["master"]
+            if pin not in sizes[master][3]:
+                fail(f"net {net} names pin {pin} of {instance}, which {master} lacks")
+            direction, pin_use = sizes[master][3][pin]
+            if direction == "OUTPUT":
+                source.append(index[instance])
+            elif direction == "INPUT" and pin not in TEST_PINS and pin_use != "CLOCK":
+                loads.append(index[instance])
+        if use == "CLOCK":
+            drives_clock.update(source)
+            continue
+        for driver in source:
+            sinks[driver].extend(loads)
+        for load in loads:
+            drivers[load].extend(source)
+
+    # Sort the cells: named cells by their name, added cells by kind, the rest by connectivity
+    entries = [None] * len(components)
+    votes = [None] * len(components)
+    unnamed = []
+    for number, component in enumerate(components):
+        name = plain(component["name"])
+        if component["master"] in partition_masters:
+            continue
+        modules = module_path(name, design, hierarchy)
+        first = re.split(r"[./]", name)[0]
+        if first != name and first not in hierarchy[design]:
+            fail(f"{name} is named after {first}, which is no instance of {design} in the RTL")
+        inserted = name not in synthesized
+        kind = flow_kind(component, name.split("/")[-1], inserted, number in drives_clock)
+        register = re.match(r"(SDF|DFF|ICG)", component["master"]) or is_block(component)
+        if kind:
+            entries[number] = ("kind", kind)
+        elif len(modules) > 1 or register:
+            entries[number] = ("unit", units[modules[-1]])
+            hosts = [module for module in modules if units[module] not in SERVING]
+            votes[number] = units[hosts[-1]]
+        elif component["class"] == "CORE" and (not inserted or re.fullmatch(r"remap\d+", name)):
+            unnamed.append(number)
+        else:
+            entries[number] = ("other", "cells of no kind")
+    say(f"{design}: {sum(1 for vote in votes if vote)} named cells and memories, {len(unnamed)} unnamed logic cells")
+
+    # Pass over the added buffers, which stand between the cells of the synthesized netlist
+    passing = {number for number, entry in enumerate(entries) if entry and entry[0] == "kind"
+               and entry[1] != "tie"}
+
+    def through(links, number, memo):
+        if number in memo:
+            return memo[number]
+        found = set()
+        stack = list(links[number])
+        seen = set()
+        while stack:
+            other = stack.pop()
+            if other in seen:
+                continue
+            seen.add(other)
+            if other in passing:
+                stack.extend(links[other])
+            else:
+                found.add(other)
+        memo[number] = found
+        return found
+
+    forward_memo, backward_memo = {}, {}
+    logic = set(unnamed)
+
+    # Count the units of the registers within reach
+    def tally(start, links, memo):
+        counts = {}
+        frontier = {start}
+        seen = {start}
+        for _ in range(REACH):
+            following = set()
+            for number in frontier:
+                for other in through(links, number, memo):
+                    if other in seen:
+                        continue
+                    seen.add(other)
+                    if votes[other]:
+                        counts[votes[other]] = counts.get(votes[other], 0) + 1
+                    elif other in logic:
+                        following.add(other)
+            frontier = following
+            if not frontier:
+                break
+        return counts
+
+    # Give each unnamed logic cell the unit of most registers and memories that
+    # its output reaches within REACH logic levels, or else of most that feed it
+    # within as many. A cell with neither takes the unit of most of its
+    # attributed logic neighbours, repeated until none changes.
+    order = [unit for unit, _ in UNITS[design]]
+    chosen = {}
+    for number in unnamed:
+        counts = tally(number, sinks, forward_memo) or tally(number, drivers, backward_memo)
+        if counts:
+            chosen[number] = max(counts, key=lambda unit: (counts[unit], -order.index(unit)))
+    while True:
+        found = {}
+        for number in unnamed:
+            if number in chosen:
+                continue
+            counts = {}
+            for other in through(sinks, number, forward_memo) | through(drivers, number, backward_memo):
+                unit = chosen.get(other)
+                if unit:
+                    counts[unit] = counts.get(unit, 0) + 1
+            if counts:
+                found[number] = max(counts, key=lambda unit: (counts[unit], -order.index(unit)))
+        if not found:
+            break
+        chosen.update(found)
+    for number in unnamed:
+        entries[number] = ("unit", chosen[number]) if number in chosen else ("other", "logic reaching no register")
+    say(f"{design}: attributed {len(chosen)} of {len(unnamed)} unnamed logic cells by connectivity")
+    return {components[number]["name"]: entry for number, entry in enumerate(entries) if entry}, \
+        {components[number]["name"] for number in chosen}
 
 
 # Block picture
@@ -389,13 +727,13 @@ def pin_edges(layout, canvas, scale):
 def block_picture(arguments):
     sizes = read_lef_sizes(arguments.lefs)
     say(f"reading {arguments.def_file}")
-    layout = read_def(arguments.def_file, sizes)
+    layout = read_def(arguments.def_file, sizes, wanted=("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"))
     units = layout["units"]
     die = layout["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     components = layout["components"]
-    say(f"{layout['design']}: {len(components)} components, {len(layout['pins'])} pin shapes, "
-        f"{len(layout['wires'])} supply wires")
+    say(f"{layout['design']}: {len(components)} components, {len(layout['nets'])} nets, "
+        f"{len(layout['pins'])} pin shapes, {len(layout['wires'])} supply wires")
 
     # Partition contents shown inside each instance of the partition
     inner = {}
@@ -419,14 +757,24 @@ def block_picture(arguments):
     masters = sorted({component["master"] for component in blocks if component["master"] not in inner})
     partitions = [component for component in blocks if component["master"] in inner]
     cells = [component for component in components if not is_block(component) and not is_physical(component)]
+
+    # Attribute every cell to a legend entry
+    say(f"reading {arguments.synthesized}")
+    contents = read_synthesized(arguments.synthesized)
+    synthesized = synthesized_names(contents, layout["design"], arguments.synthesized)
+    hierarchy = read_hierarchy(arguments.rtl)
+    entries, connected = attribute(layout, sizes, hierarchy, synthesized, set(inner))
+    styles = {}
+    for index, (unit, _) in enumerate(UNITS[layout["design"]]):
+        styles[("unit", unit)] = canvas.style("unit " + unit, PALETTE[index % len(PALETTE)])
+    for kind, _ in FLOW_KINDS:
+        styles[("kind", kind)] = canvas.style("kind " + kind, KIND_COLORS[kind])
     counts = {}
     for component in cells:
-        counts[module_of(component["name"])] = counts.get(module_of(component["name"]), 0) + 1
-    modules = sorted(counts, key=lambda module: -counts[module])
-    shown = [module for module in modules if module != UNNAMED][:len(PALETTE)]
-    module_colors = {module: PALETTE[index] for index, module in enumerate(shown)}
-    for module in modules:
-        canvas.style("cells " + module, module_colors.get(module, "#a8a8a8"))
+        entry = entries[component["name"]]
+        if entry not in styles:
+            styles[entry] = canvas.style("other " + entry[1], OTHER_COLOR)
+        counts[entry] = counts.get(entry, 0) + 1
     canvas.style("partition", "#dfe9f5", "#1f3f6f")
     canvas.style("partition memory", blend(MACRO_COLORS[0], 0.35), blend(MACRO_COLORS[0], 0.8, "#000000"))
     for index, master in enumerate(masters):
@@ -442,7 +790,7 @@ def block_picture(arguments):
         if blockage["kind"] == "placement":
             canvas.box("placement blockage", blockage["box"])
     for component in cells:
-        canvas.box("cells " + module_of(component["name"]), component["box"])
+        canvas.box(styles[entries[component["name"]]], component["box"])
     for component in partitions:
         box = component["box"]
         canvas.box("partition", box)
@@ -483,30 +831,36 @@ def block_picture(arguments):
     canvas.text("title", title, left, top - 8 * font, 16 * font, valign="top", bold=0.6 * font)
 
     # Legend below the die
-    entries = []
+    legend = []
     if partitions:
-        entries.append(("partition", f"partition {partitions[0]['master']} (abstract view)"))
+        legend.append(("partition", f"partition {partitions[0]['master']} (abstract view)"))
         if any(is_block(part) for contents in inner.values() for part in contents["components"]):
-            entries.append(("partition memory", "memories inside a partition"))
+            legend.append(("partition memory", "memories inside a partition"))
     for master in masters:
         count = sum(1 for component in blocks if component["master"] == master)
         width, height = sizes[master][:2]
-        entries.append(("memory " + master, f"{count} x {master}, {width:.2f} x {height:.2f} um"))
-    for module in modules:
-        entries.append(("cells " + module, f"{module}: {counts[module]} cells"))
-    entries.append(("placement blockage", "placement blockage"))
-    entry_width = max(text_width(text, 12) for _, text in entries) + 50
+        legend.append(("memory " + master, f"{count} x {master}, {width:.2f} x {height:.2f} um"))
+    for entry, style in styles.items():
+        if counts.get(entry):
+            text = entry[1] if entry[0] != "kind" else dict(FLOW_KINDS)[entry[1]]
+            legend.append((style, f"{f'other ({text})' if entry[0] == 'other' else text}: {counts[entry]}"))
+    if not any(entry[0] == "other" for entry in counts):
+        legend.append(("die", "other cells: none"))
+    legend.append(("placement blockage", "placement blockage"))
+    entry_width = max(text_width(text, 12) for _, text in legend) + 50
     columns = max(1, int((arguments.width - 16) // entry_width))
     column_width = (arguments.width - 16) / columns * font
     row_height = 20 * font
     legend_top = die[1] - reach["bottom"] - 16 * font
-    for index, (style, text) in enumerate(entries):
+    for index, (style, text) in enumerate(legend):
         x = left + (index % columns) * column_width
         y = legend_top - (index // columns) * row_height
         canvas.box(style, (x, y - 12 * font, x + 22 * font, y))
         canvas.text("legend text", text, x + 28 * font, y - 6 * font, 12 * font, valign="middle")
-    bottom = legend_top - (len(entries) + columns - 1) // columns * row_height - 6 * font
+    bottom = legend_top - (len(legend) + columns - 1) // columns * row_height - 6 * font
     notes = ["Signal routing, the M1 and M2 rails and the supply straps are not drawn.",
+        "Counts are placed cells. A logic cell without a hierarchical name takes the unit of most registers",
+        f"that its output reaches within {REACH} logic levels, or else of those that feed it.",
         "A memory's tag is its instance name without u_, generate blocks and the bank index.",
         "Pins are marked outside the die edge and named by bus, with their count.",
         f"Drawn by flow/picture.py from {arguments.def_file}"]
@@ -518,6 +872,40 @@ def block_picture(arguments):
     height = round((area[3] - area[1]) * scale)
     say(f"writing {arguments.out}, {arguments.width} x {height} pixels")
     canvas.save(arguments.out, area, arguments.width, height)
+    path = os.path.splitext(arguments.out)[0] + "_cells.txt"
+    with open(path, "w") as file:
+        file.write("\n".join(count_lines(arguments, layout, cells, entries, connected, counts)) + "\n")
+    say(f"wrote {path}")
+
+
+def count_lines(arguments, layout, cells, entries, connected, counts):
+    lines = [f"Placed cells of {layout['design']} by legend entry",
+             f"Generated by flow/picture.py from {arguments.def_file}, {arguments.synthesized} and the RTL",
+             "",
+             f"{'entry':40s} {'cells':>7s} {'by name':>8s} {'by connectivity':>16s}"]
+
+    # List the units, then the added cells and the rest
+    named = {}
+    for component in cells:
+        entry = entries[component["name"]]
+        if entry[0] == "unit" and component["name"] not in connected:
+            named[entry] = named.get(entry, 0) + 1
+    for unit, _ in UNITS[layout["design"]]:
+        entry = ("unit", unit)
+        lines.append(f"{unit:40s} {counts.get(entry, 0):7d} {named.get(entry, 0):8d} "
+                     f"{counts.get(entry, 0) - named.get(entry, 0):16d}")
+    unit_total = sum(count for entry, count in counts.items() if entry[0] == "unit")
+    lines.append(f"{'sum of units':40s} {unit_total:7d} {sum(named.values()):8d} "
+                 f"{unit_total - sum(named.values()):16d}")
+    for kind, label in FLOW_KINDS:
+        lines.append(f"{label:40s} {counts.get(('kind', kind), 0):7d}")
+    others = [entry for entry in counts if entry[0] == "other"]
+    for entry in others:
+        lines.append(f"{'other (' + entry[1] + ')':40s} {counts[entry]:7d}")
+    if not others:
+        lines.append(f"{'other cells':40s} {0:7d}")
+    lines.append(f"{'placed cells':40s} {sum(counts.values()):7d}")
+    return lines
 
 
 # Supply picture
@@ -759,6 +1147,8 @@ def main():
     block.add_argument("--def", dest="def_file", required=True)
     block.add_argument("--lefs", nargs="+", required=True)
     block.add_argument("--partition-def", help="layout of the partitions placed in this level")
+    block.add_argument("--synthesized", required=True, help="synthesized netlist of the level")
+    block.add_argument("--rtl", nargs="+", required=True, help="RTL sources of the level")
     block.add_argument("--width", type=int, default=1000)
     block.add_argument("--out", required=True)
     supply = commands.add_parser("supply", help="IR drop of both rails over the supply straps")
