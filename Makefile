@@ -276,17 +276,17 @@ virus-activity:
 	@scripts/virus_activity signoff/voq_engine.toml $(SIGNOFF_RESULTS)/voq_engine --run $(VIRUS_RUN) \
 	  --before $(VIRUS_BEFORE)/voq_engine --before-run $(VIRUS_BEFORE_RUN) --rst doc/virus_activity_top.inc
 
-# Five broken copies of the partition's results: each must stop the report
+# Six broken copies of the partition's results: each must stop the report
 virus-activity-fails:
 	@mkdir -p $(VIRUS_FAILS)
-	@for mode in garbled stray empty memory port; do \
+	@for mode in garbled stray empty memory port reads; do \
 	  tclsh tests/cases/virus_activity_bad_results.tcl $$mode $(SIGNOFF_RESULTS)/voq_pipe $(VIRUS_FAILS)/$$mode || exit 1; \
 	  if scripts/virus_activity signoff/voq_pipe.toml $(VIRUS_FAILS)/$$mode > $(VIRUS_FAILS)/$$mode.log 2>&1; then \
 	    tail -3 $(VIRUS_FAILS)/$$mode.log; echo "the activity report passed broken results ($$mode)"; exit 1; \
 	  fi; \
 	  grep "^FAIL" $(VIRUS_FAILS)/$$mode.log; \
 	done
-	@echo "the activity report failed on all five broken results, as it should"
+	@echo "the activity report failed on all six broken results, as it should"
 
 # ir_picture_rule LEVEL
 define ir_picture_rule

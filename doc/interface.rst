@@ -130,6 +130,8 @@ is DRAM (any of them is in DRAM mode), and bits 1:0 are the highest watermark
 level among them. A destination appears at most once in a cell. A cell is sent
 only while the block holds a credit; each ``fs_credit`` cycle adds one and each
 cell takes one. The credit count after a core reset is ``FS_CREDITS``.
+After a core reset the block sends every destination's status once. The order
+of the destinations and their grouping into cells are free.
 
 Register map
 ------------

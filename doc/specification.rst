@@ -183,9 +183,12 @@ entry's code, unless that entry leaves in the same cycle. A write to
 the VOQ is marked pending. The pipe keeps a pending bit for each of its 1,024
 VOQs. In a cycle in which it issues no descriptor, the arbiter issues a refresh
 of the lowest pending VOQ in the current 32-VOQ window of its scan pointer,
-clearing its pending bit. A refresh goes through the state pipeline like an
-operation without length, gives no admission result, always queues an event
-with the current code, and stores the current level. If the queue is still
+clearing its pending bit. The pointer moves on to the next window once its
+window holds no pending bit. Where it stands when a sweep starts is not
+specified, so the order of a sweep's refreshes is free. A refresh goes through
+the state pipeline like an operation without length, gives no admission
+result, always queues an event with the current code, and stores the current
+level. If the queue is still
 full, the VOQ is marked pending again. A write to ``WM1``, ``WM2`` or ``WM3``
 marks all 1,024 VOQs pending, which sweeps every VOQ through the new
 watermarks. A refresh is issued only while fewer than four events wait in the
@@ -239,6 +242,11 @@ before, its length and its registered admit bit), which is the one-cycle loop
 of a 24-bit add and a two-way mux. The WRED average needs no such loop because
 of the rule above, and the average of ``k`` = 1 is taken at e5 from the e6
 register.
+
+A state memory is read only in a cycle in which an operation or a refresh on
+one of its own VOQs is at e2. An idle pipe therefore reads none of its eight
+state memories, and an operation reads one. The chip's power budget relies on
+this, because most of a pipe's power is in its memories.
 
 Top operation
 -------------
@@ -353,6 +361,13 @@ to the core domain again, and only after that do ``enq_ready`` and
 ``deq_ready`` rise and ``STATUS`` bit 0 read 1. The credit count is loaded from
 ``FS_CREDITS`` and every destination's status is sent once. The profile
 memories keep their contents, and a commit in progress finishes.
+
+The watermarks are among the registers sent again, so after either reset every
+pipe marks all 1,024 VOQs pending and sweeps them, whatever its pending bits
+held. After a core reset the sweep reports the cleared entries, whose code 0
+the cleared status table already holds. It does take status-table cycles, so
+the order in which the destinations are sent after a core reset, and their
+grouping into cells, is free.
 
 A fabric reset alone returns the registers to their reset values, except the
 profile staging registers, which keep theirs. ``cfg_bridge`` sends the reset

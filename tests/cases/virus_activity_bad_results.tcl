@@ -6,10 +6,11 @@
 # empty: every u_arbiter register moves into u_state, which leaves the arbiter unit without one.
 # memory: the profile memory leaves the power table.
 # port: the activity of evt_ready is dropped.
+# reads: state memory 0 is read in every cycle, not only for an operation.
 
 lassign $argv mode source out
-if {$mode ni {garbled stray empty memory port} || $out eq ""} {
-  puts stderr "usage: virus_activity_bad_results.tcl garbled|stray|empty|memory|port RESULTS OUT"
+if {$mode ni {garbled stray empty memory port reads} || $out eq ""} {
+  puts stderr "usage: virus_activity_bad_results.tcl garbled|stray|empty|memory|port|reads RESULTS OUT"
   exit 2
 }
 set files {report.json bench/run.test=virus.log activity/activity.tcl power/instances.tsv layout/final.v}
@@ -41,6 +42,13 @@ switch $mode {
     set pattern [expr {$mode eq "memory" ? {^u_wred\.u_profile\.u_macro\t[^\n]*\n} : {^set "::so::activity\(evt_ready\)"[^\n]*\n}}]
     if {![regsub -line $pattern $text($name) {} text($name)]} {
       puts stderr "$source: $name has no line to drop"
+      exit 1
+    }
+  }
+  reads {
+    set pattern {^(set "::so::activity\(u_state\.g_bank\\\[0\\\]\.u_memory\.u_macro\.ren_in\)") \{\S+ \S+\}}
+    if {![regsub -line $pattern $text(activity/activity.tcl) {\1 {2e+08 1.0}} text(activity/activity.tcl)]} {
+      puts stderr "$source: no activity line for the read enable of state memory 0"
       exit 1
     }
   }

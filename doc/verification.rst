@@ -1,0 +1,160 @@
+Hawkbit-VOQ verification
+========================
+
+The block is verified at the top's ports by one self-checking testbench,
+``voq_engine_tb``. It drives the four pipes' descriptor streams, takes their
+admission results and the flow-status cells, returns flow-status credits, and
+reads and writes the registers as an AHB-Lite master. It reaches nothing inside
+the design. A reference model (``voq_model_pkg``), written from the
+specification, predicts every admission result in issue order from the
+descriptors and the results alone, and keeps each VOQ's entry, each pipe's LFSR
+and the DRAM-pool levels. Where the specification gives a window instead of a
+cycle, the testbench accepts exactly the outcomes that the window allows: a
+decision inside a profile or configuration window may use the old or the new
+value, and each pool-full bit is checked against the history of the pool's
+counter within the feedback latency. A receiver model holds the last status of
+every destination that the cells carried, and after each phase of a run the
+testbench stops the descriptors and waits until that view equals the merged
+status that the model computes for every destination.
+
+Runs
+----
+
+The testbench has twelve runs, each chosen by its plusargs entry. Every run
+starts from both resets, writes all 32 profiles, and checks every result,
+every cell's format and credit, and every AHB-Lite response as it goes. A run
+passes when its last line is ``BENCH PASS``. The table gives what each run adds.
+
+================================= ========================================== ==========================================
+Run                               Drives                                     Checks
+================================= ========================================== ==========================================
+``+test=mixed +seed=1``           random profiles and pool limits, mixed     results against the model, alternation of
+                                  traffic in three phases (steady, queues    enqueues and dequeues, pool-full bits, flow
+                                  growing, draining), random admission ready status converged after each phase
+``+test=forward +seed=2``         back-to-back operations on three VOQs per  every same-VOQ distance from 1 to 6 in all
+                                  pipe, 64 directed WRED pairs, a VOQ held   four kinds, the WRED average rule decisive,
+                                  near 1 MB at EWMA weight 9                 ECN marks as the dithered average rises
+``+test=incast +seed=3``          every pipe into one destination with       4 updates per cycle at full rate, tail and
+                                  tight profiles and pool limits             pool drops against the model
+``+test=stalls +seed=4``          admission ready held low for 5 to 80       results held stable until taken, no loss
+                                  cycles at a time                           or reorder under back-pressure
+``+test=credits +seed=5``         full-rate traffic with ``fs_credit``       4 updates per cycle while starved, at most
+                                  withheld for 2,500 cycles                  10 cells meanwhile, dirty destinations
+                                                                             sent once credits return
+``+test=config +seed=6``          profile commits, pool limits and           each decision inside its stated window,
+                                  watermark writes in traffic                flow status converged after watermarks
+                                                                             are lowered in traffic
+``+test=directed +seed=7``        register, pool, deep-queue, latency,       reset values, ERROR responses, pool
+                                  packer and watermark cases, then           threshold and feedback latency of 7
+                                  register checks in traffic                 cycles, 13-cycle latency of an
+                                                                             uncontended change, cell sizes, each
+                                                                             watermark register's effect
+``+test=core_reset +seed=8``      four core resets in traffic, 1 to 40       no valid or ready in reset, no descriptor
+                                  cycles long, an access in the first cycle  ready before the clear, ``FS_CREDITS``
+                                  after                                      credits, statuses zero until the first
+                                                                             descriptor
+``+test=fabric_reset +seed=9``    three fabric resets over a changed         registers back to reset values, staging
+                                  configuration, two of them in a write's    kept, no false commit, a cut commit whole,
+                                  data phase and one during a commit         a write in the first cycle after taken
+``+test=flood +seed=10``          every operation changing a status, bursts  4 updates per cycle, deferred and lost
+                                  of four events a cycle into one bank,      events reach the fabric, every VOQ back
+                                  ``WM1`` raised over 4,096 VOQs             to level 0 after the sweep
+``+test=virus``                   all pipes busy every cycle for 6,000       ``FIGURE updates_per_cycle``, every VOQ
+                                  cycles with profile commits                across a watermark, the window for power
+``+test=mixed +seed=12``          as the first run, with another seed        as the first run
+================================= ========================================== ==========================================
+
+The directed run prints ``FIGURE latency_cycles``, and the virus run prints
+``FIGURE updates_per_cycle`` and the start and end of its window.
+
+Sign-off
+--------
+
+The sign-off command runs the same testbench for both levels. The top's
+configuration simulates ``voq_engine`` as the design, and the partition's
+configuration takes pipe 0 of the same testbench (``dut.u_pipe0``) as the
+partition, so the partition is checked through the top's ports. For each level
+the command:
+
+- builds the testbench on the RTL and runs all twelve entries, which must take
+  less than 40 seconds together;
+- runs them again on the synthesized and on the final netlist, from three
+  random start states and from all ones;
+- measures line and branch coverage over all runs, which must reach 90%;
+- draws 30 mutants over all modules and 20 more in control logic, each a single
+  inverted or stuck bit or a lost reset, and runs the testbench on each. At
+  least 85% of the first draw and 70% of the second must make a run fail or
+  hang.
+
+Mutants
+-------
+
+The mutant check of the sign-off command on commit c3d8ecd plus this change
+gave these results:
+
+========== ======================= ======================= =========
+Level      All modules             Control logic           Survivors
+========== ======================= ======================= =========
+partition  30 of 30 caught (100%)  17 of 20 caught (85%)   3
+top        29 of 30 caught (96.7%) 18 of 20 caught (90%)   3
+========== ======================= ======================= =========
+
+The bars are 85% and 70%. The partition's mutants lie in pipe 0. The top
+draws from the whole design, pipes included, and one of its draws was replaced
+because a proof showed that it changes no output. Every survivor is listed
+below with what it changes at the ports and the decision taken. The sections
+named in the table are those of the specification (Hawkbit-VOQ
+specification).
+
+========================= ============================ ================================ ================================
+Mutant                    Change                       What it changes                  Decision
+========================= ============================ ================================ ================================
+Top 2                     in ``operation_valid``,      Bank 0 of pipe 3 reads row 0 in  Specified (Pipe pipeline). Not
+                          ``enqueue | dequeue`` stuck  every idle cycle. Only the       checkable by the testbench: no
+                          at 1 in the read enable of   memory's read pins change,       port, register or event changes
+                          pipe 3's state memory 0      because the next operation's     in any cycle, and the memory
+                                                       own read replaces the word       pins lie inside the design. A
+                                                       before it is used.               check needs a bench of
+                                                                                        ``voq_state`` or ``voq_pipe``
+                                                                                        that watches the eight read
+                                                                                        enables, outside the sign-off
+                                                                                        command.
+Partition 104, top 92, 94 ``set_voq == w * 32 + b``    A lost event of that VOQ leaves  Specified (Status code and
+                          inverted for one VOQ: 733    its pending bit clear, and a     events). Survives. The flood run
+                          of pipe 0, 801 of pipe 3     lost event of any other VOQ of   checks that every lost event
+                          and 461 of pipe 1            the pipe sets it. The VOQ's      reaches the fabric, but each of
+                                                       status stays stale only when its its bursts loses events of many
+                                                       event is the only one the pipe   VOQs. A test must make each of
+                                                       loses before the next sweep.     the 1,024 VOQs of a pipe the
+                                                                                        only lost event of a burst of
+                                                                                        its own, over 100 cycles each,
+                                                                                        which the run time limit does
+                                                                                        not allow.
+Partition 92              reset value of the pending   The pointer starts one window    Changes nothing specified: where
+                          scan pointer 1 instead of    ahead, so the sweep after a      the pointer stands when a sweep
+                          0                            reset starts one window later    starts, and the order of the
+                                                       and the cells sent meanwhile     statuses after a core reset, are
+                                                       come in another order.           free.
+Partition 102             pending bits kept through    The resent watermarks mark every Changes nothing specified: the
+                          a core reset                 VOQ pending before the first     reset value is overwritten
+                                                       refresh, which waits for the     before it can be seen. Only the
+                                                       128-cycle clear. Only the window start of the sweep moves, and
+                                                       where that sweep starts differs, the sweep reports the cleared
+                                                       and it reports code 0 into the   entries' code 0.
+                                                       cleared status table.
+========================= ============================ ================================ ================================
+
+The sign-off command sets aside a mutant that changes only a memory's pins
+while it is idle, but only for memories whose pins carry the names of the
+memory generators that it knows. The kit's register files have other pin
+names, so top 2 stays a survivor.
+
+The property that top 2 breaks is checked on the signed-off netlist instead.
+The virus activity report (``scripts/virus_activity``, Hawkbit-VOQ virus
+activity) takes each state memory's read and write enables from the power
+run of the routed partition and fails when the cycles with a read and the
+cycles with a write differ by more than the eight operations that can
+straddle the window's edges. Every operation and refresh reads its entry once
+and writes it back once, so a read without an operation shows there. ``make
+virus-activity-fails`` sees the report fail on activity in which state
+memory 0 is read in every cycle.
