@@ -206,6 +206,9 @@ Credit returned in the cycle a cell leaves  Both count: the credit count after t
 AHB write to a register the core is using   The core takes the new value whole, within the window given in
                                             the specification (Configuration); a decision uses either the
                                             old or the new value.
+Register reads back to back after a         The bridge takes the written value in the second cycle of a
+bridged write                               read's data phase, so the write takes effect within the same
+                                            window as without the reads.
 Profile row written while read              Every decision uses the whole old or the whole new profile; see
                                             the specification (Profile commit) for the window.
 Pool level read while it changes            The value read is the counter at one core cycle during the

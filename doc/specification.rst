@@ -315,7 +315,10 @@ Registers live on ``fabric_clk``. ``cfg_bridge`` copies ``WM1`` to ``WM3``,
 register at a time, with held data and a four-phase request and acknowledge
 handshake through two-flip-flop synchronizers. A write to one of these
 registers waits (``ahb_hreadyout`` low) while the bridge is busy with an
-earlier one. The new value is used by every decision that starts more than
+earlier one. The bridge takes the register's value through the multiplexer
+that AHB-Lite reads use, in a fabric cycle in which no read takes its data. A
+read takes its data in the first cycle of its data phase, so reads back to back
+leave the bridge every other cycle. The new value is used by every decision that starts more than
 24 core cycles after the write's data phase ends, and by none that starts
 before it begins; in between a decision uses the whole old or the whole new
 value.

@@ -210,7 +210,7 @@ module ahb_regs
   assign ahb_hresp = error_now | error_second_q;
 
   // Share the read multiplexer with the bridge outside a read's data phase
-  assign read_slot = address_valid_q & ~address_write_q & ~address_level_q;
+  assign read_slot = first & ~address_write_q & ~address_level_q;
   assign mux_index = read_slot ? address_index_q : select_index;
   assign select_free = ~read_slot;
 
