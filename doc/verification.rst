@@ -45,10 +45,12 @@ Run                               Drives                                     Che
                                   watermark writes in traffic                flow status converged after watermarks
                                                                              are lowered in traffic
 ``+test=directed +seed=7``        register, pool, deep-queue, latency,       reset values, ERROR responses, pool
-                                  packer and watermark cases, then           threshold and feedback latency of 7
-                                  register checks in traffic                 cycles, 13-cycle latency of an
-                                                                             uncontended change, cell sizes, each
-                                                                             watermark register's effect
+                                  packer and watermark cases, a pool limit   threshold and feedback latency of 7
+                                  written ahead of 80 reads back to back,    cycles, a bridged write in use within
+                                  then register checks in traffic            its window under back-to-back reads,
+                                                                             13-cycle latency of an uncontended
+                                                                             change, cell sizes, each watermark
+                                                                             register's effect
 ``+test=core_reset +seed=8``      four core resets in traffic, 1 to 40       no valid or ready in reset, no descriptor
                                   cycles long, an access in the first cycle  ready before the clear, ``FS_CREDITS``
                                   after                                      credits, statuses zero until the first
@@ -59,8 +61,13 @@ Run                               Drives                                     Che
 ``+test=flood +seed=10``          every operation changing a status, bursts  4 updates per cycle, deferred and lost
                                   of four events a cycle into one bank,      events reach the fabric, every VOQ back
                                   ``WM1`` raised over 4,096 VOQs             to level 0 after the sweep
-``+test=virus``                   all pipes busy every cycle for 6,000       ``FIGURE updates_per_cycle``, every VOQ
-                                  cycles with profile commits                across a watermark, the window for power
+``+test=virus``                   all pipes busy in every cycle of a 6,450-  ``FIGURE updates_per_cycle``, every VOQ
+                                  cycle window, in step over one VOQ order,  without a drop in the window across
+                                  each VOQ through all three watermarks and  ``WM1`` to ``WM3`` both ways and at
+                                  back, WRED and spill profiles in all 32    least 75% across ``WM3``, marks, WRED
+                                  rows, pool limits near the pools' levels,  drops and spills in every pipe, pool-full
+                                  and an AHB-Lite transfer in every fabric   changes, the dequeue plan, the window
+                                  cycle (commits, bridged writes, reads)     for power
 ``+test=mixed +seed=12``          as the first run, with another seed        as the first run
 ================================= ========================================== ==========================================
 
