@@ -1,25 +1,25 @@
 name,figure,value
 voq_engine,bench_latency_cycles,13
 voq_engine,bench_updates_per_cycle,4
-voq_engine,bench_virus_end_ns,8261
-voq_engine,bench_virus_start_ns,2211
-voq_engine,cell_area_um2,3807.92
+voq_engine,bench_virus_end_ns,14377
+voq_engine,bench_virus_start_ns,7927
+voq_engine,cell_area_um2,3748.12
 voq_engine,core_area_um2,47731
 voq_engine,die_area_um2,47731
 voq_engine,excepted_endpoints,14617
 voq_engine,exceptions,11
-voq_engine,hold_slack_ns,0.017309
+voq_engine,hold_slack_ns,0.017506
 voq_engine,max_delays_ns,11
 voq_engine,period_ns,1
-voq_engine,power_mw,384.887
-voq_engine,setup_slack_ns,0.045755
-voq_engine,synth_cells,17761
+voq_engine,power_mw,386.943
+voq_engine,setup_slack_ns,0.037224
+voq_engine,synth_cells,17722
 voq_engine,timed_endpoints,22125
-voq_engine,wire_length_um,167820
+voq_engine,wire_length_um,164036
 voq_pipe,bench_latency_cycles,13
 voq_pipe,bench_updates_per_cycle,4
-voq_pipe,bench_virus_end_ns,8261
-voq_pipe,bench_virus_start_ns,2211
+voq_pipe,bench_virus_end_ns,14377
+voq_pipe,bench_virus_start_ns,7927
 voq_pipe,cell_area_um2,2273.75
 voq_pipe,core_area_um2,4683.56
 voq_pipe,die_area_um2,8026.7
@@ -28,7 +28,7 @@ voq_pipe,exceptions,11
 voq_pipe,hold_slack_ns,0.014528
 voq_pipe,max_delays_ns,11
 voq_pipe,period_ns,1
-voq_pipe,power_mw,89.9677
+voq_pipe,power_mw,90.2004
 voq_pipe,setup_slack_ns,0.046545
 voq_pipe,synth_cells,12196
 voq_pipe,timed_endpoints,16910
