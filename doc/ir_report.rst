@@ -25,10 +25,12 @@ with every instance drawing its average power as a constant current:
 - The top is fed from the bumps, and each partition draws the power of its
   own sign-off run as one instance.
 - The cells' power comes from the testbench's virus run, in which all pipes
-  are busy every cycle, the descriptors toggle, every VOQ crosses its first
-  watermark and every memory's enables are active (the virus activity report,
-  Hawkbit-VOQ virus activity, gives what the run reaches). The activity is counted over
-  the run's steady state, from 2,211 to 8,261 ns. It comes from a simulation
+  are busy every cycle, the descriptors toggle, the VOQs cross all three
+  watermarks both ways, WRED, spills and pool limits act in every pipe, the
+  status table's rows and the flow-status cells change in nearly every cycle,
+  and AHB-Lite carries a transfer in every fabric cycle (the virus activity
+  report, Hawkbit-VOQ virus activity, gives what the run reaches). The
+  activity is counted over the run's steady state, from 7,927 to 14,377 ns. It comes from a simulation
   without cell delays, so glitch power is left out.
 - The register files have no real power data. Sign-off adds the
   specification's estimates (4 mW for each 128x64 and 1.5 mW for the 32x46)
@@ -43,16 +45,19 @@ scale the power, confirms this (see Flow's solver below).
 ================================ ============== ============== ==============
 Power in the virus run           Partition      Top            Block
 ================================ ============== ============== ==============
-cells                            7.34 mW        5.99 mW        35.35 mW
-register files                   82.63 mW       19.02 mW       349.54 mW
-partitions                                      359.87 mW
-total                            89.97 mW       384.89 mW      384.89 mW
+cells                            7.57 mW        7.11 mW        37.39 mW
+register files                   82.63 mW       19.03 mW       349.55 mW
+partitions                                      360.80 mW
+total                            90.20 mW       386.94 mW      386.94 mW
+total in release 1.0 (run r12)   89.97 mW       384.89 mW      384.89 mW
 ================================ ============== ============== ==============
 
 Each 128x64 register file counts 5.52 mW from Liberty and 4.0 mW from the
 specification, and the 32x46 counts 4.97 mW and 1.5 mW. The figures are
-those of the sign-off runs of the final layouts (run r12), both of which
-passed.
+those of the sign-off runs of record of release 1.1 (run r14), both of which
+passed. The virus run of release 1.1 adds 0.23 mW in each partition and
+1.12 mW in the top's own cells, because the register files' placeholder
+power counts accesses, which were already at their highest.
 
 Results
 -------
@@ -61,56 +66,62 @@ The table gives the worst drop of each rail as a share of 0.7 V. "Both" is
 the sum of the two levels' worst drops, an upper bound, since the worst spots
 of the two levels lie in different places.
 
-=============== ========= ========= ========= ========= ========= =========
-VDD             Limit     Sign-off  Limit     Sign-off  Flow      Flow
-                at 1.0    at 1.0    at 1.25   at 1.25   at 1.0    at 1.25
-=============== ========= ========= ========= ========= ========= =========
-partition       0.6%      0.440%    0.75%     0.550%    0.645%    0.807%
-top             1.8%      1.372%    2.25%     1.714%    1.713%    2.141%
-both            2.4%      1.811%    3%        2.264%    2.358%    2.948%
-=============== ========= ========= ========= ========= ========= =========
+=============== ========= ========= ========= ========= ========= ========= =========
+VDD             Limit     Sign-off  Limit     Sign-off  Sign-off  Flow      Flow
+                at 1.0    at 1.0    at 1.25   at 1.25   at 1.25,  at 1.0    at 1.25
+                                                        run r12
+=============== ========= ========= ========= ========= ========= ========= =========
+partition       0.6%      0.440%    0.75%     0.550%    0.550%    0.645%    0.807%
+top             1.8%      1.379%    2.25%     1.723%    1.714%    1.705%    2.131%
+both            2.4%      1.819%    3%        2.273%    2.264%    2.350%    2.938%
+=============== ========= ========= ========= ========= ========= ========= =========
 
-=============== ========= ========= ========= ========= ========= =========
-VSS             Limit     Sign-off  Limit     Sign-off  Flow      Flow
-                at 1.0    at 1.0    at 1.25   at 1.25   at 1.0    at 1.25
-=============== ========= ========= ========= ========= ========= =========
-partition       0.6%      0.431%    0.75%     0.538%    0.638%    0.797%
-top             1.8%      1.348%    2.25%     1.684%    1.685%    2.107%
-both            2.4%      1.778%    3%        2.223%    2.323%    2.904%
-=============== ========= ========= ========= ========= ========= =========
+=============== ========= ========= ========= ========= ========= ========= =========
+VSS             Limit     Sign-off  Limit     Sign-off  Sign-off  Flow      Flow
+                at 1.0    at 1.0    at 1.25   at 1.25   at 1.25,  at 1.0    at 1.25
+                                                        run r12
+=============== ========= ========= ========= ========= ========= ========= =========
+partition       0.6%      0.431%    0.75%     0.538%    0.538%    0.638%    0.797%
+top             1.8%      1.359%    2.25%     1.699%    1.684%    1.685%    2.107%
+both            2.4%      1.790%    3%        2.237%    2.223%    2.323%    2.904%
+=============== ========= ========= ========= ========= ========= ========= =========
 
-At 1.25 times the virus power the block's drop is 2.264% on VDD and 2.223% on
-VSS, which leaves 0.74 and 0.78 points of the 3% limit. The partition's worst
+The sign-off columns are those of run r14, beside run r12's at 1.25 times. At
+1.25 times the virus power the block's drop is 2.273% on VDD and 2.237% on
+VSS, which leaves 0.73 and 0.76 points of the 3% limit. The partition's worst
 spot is the profile memory (3.08 mV on VDD at (54.7, 36.9) um), with the
-cells west of state bank 4 near (85.5, 32.1) um 0.3 mV behind. The top's
-worst spots are the pins of ``u_pipe3`` on VDD (9.60 mV) and ``u_pipe0`` on
-VSS (9.43 mV). The die corners, and on VSS the status-table memory of bank 0,
-follow within 0.5 mV.
+cells west of state bank 4 near (85.5, 32.1) um 0.3 mV behind; its layout
+and drop are those of release 1.0. The top's worst spot on VDD is the node of
+``u_pipe3`` (9.65 mV, 9.60 mV in run r12). On VSS it is now the spine between
+the two status-table memories, at ``u_status_merge.g_bank[1].u_bank`` near
+(128.1, 114.5) um (9.51 mV), with the node of ``u_pipe0`` 0.05 mV behind
+(9.46 mV, the worst of run r12 at 9.43 mV). Hot spots below says why the
+spine's spot was not changed.
 
 Memory power at the specification's figures
 -------------------------------------------
 
 With the specification's figures alone, without the Liberty placeholder, a
-partition draws 7.34 + 8 x 4.0 + 1.5 = 40.84 mW, and the block 4 x 40.84 +
-5.99 + 2 x 4.0 = 177.35 mW. Taking the drop in proportion to the power, which
-scales the register files' share by their lower figure, gives:
+partition draws 7.57 + 8 x 4.0 + 1.5 = 41.07 mW, and the block 4 x 41.07 +
+7.11 + 2 x 4.0 = 179.39 mW (run r14). Taking the drop in proportion to the
+power, which scales the register files' share by their lower figure, gives:
 
 =============== =================== ===================
 Level           VDD at 1.0, 1.25    VSS at 1.0, 1.25
 =============== =================== ===================
-partition       0.200%, 0.250%      0.196%, 0.244%
-top             0.632%, 0.790%      0.621%, 0.776%
-both            0.832%, 1.040%      0.816%, 1.021%
+partition       0.200%, 0.250%      0.196%, 0.245%
+top             0.639%, 0.799%      0.630%, 0.788%
+both            0.839%, 1.049%      0.826%, 1.033%
 =============== =================== ===================
 
 These are estimates, not solver runs. The drop at a spot does not scale
 exactly with the total. The partition's worst spot sits on the profile memory,
 whose drop is mostly its own current, so it falls further than the total.
 The cells near (85.5, 32.1) um, whose drop owes more to the cells' own
-current, would then lead. The
-flow's solver, run on the top with 40.84 mW a partition, gives 1.10% on VDD
-and 0.98% on VSS, because there the top's own cells at its assumed activity
-lead (see below).
+current, would then lead. On
+the layouts of release 1.0 the flow's solver, run on the top with 40.84 mW a
+partition, gave 1.10% on VDD and 0.98% on VSS, because there the top's own
+cells at its assumed activity lead (see below); it was not run again.
 
 Flow's solver
 -------------
@@ -120,9 +131,9 @@ level:
 
 .. code-block:: text
 
-   make pipe-ir top-ir PARTITION_MW=89.968
+   make pipe-ir top-ir PARTITION_MW=90.200
    rm build/pipe/reports/ir_power.txt
-   make pipe-ir top-ir PARTITION_MW=89.968 IR_SCALE=1.25
+   make pipe-ir top-ir PARTITION_MW=90.200 IR_SCALE=1.25
 
 ``IR_SCALE`` multiplies the power of every instance, cells, register files and
 partitions alike, and the log, ``reports/ir_power.txt`` and
@@ -130,35 +141,39 @@ partitions alike, and the log, ``reports/ir_power.txt`` and
 its layout or scripts change, so you must remove its ``ir_power.txt`` before
 you run it at another scale.
 ``PARTITION_MW`` is the partition's power at the virus power. The scale
-applies to it too, so at 1.25 each partition draws 112.46 mW. Without
+applies to it too, so at 1.25 each partition draws 112.75 mW. Without
 ``PARTITION_MW``, the top takes the partition's own flow estimate at scale 1
 from the partition's report.
 
 The flow's solver does not use the virus run. It puts every cell at a
 switching activity of 0.2 and the register files at the specification's
 figures, so the partition draws 43.40 mW (9.90 mW in cells) and the top's own
-logic 22.63 mW (14.63 mW in cells). Its cells therefore draw more than in the
+logic 22.62 mW (14.62 mW in cells). Its cells therefore draw more than in the
 virus run and its register files less. Its figures are a screen for layout
 changes, not the measure of the limit.
 
 The run at 1.25 times gives 1.25 times the drop of the run at 1.0 at every
 node of both levels, to the 1 uV resolution of the voltage files, which
-confirms the scaling of the sign-off figures. The flow's figures lie above the
-sign-off's by 0.21 points in the partition and 0.34 points at the top at the
-virus power, and by 0.26 and 0.43 points at 1.25 times. The gap comes from
+confirms the scaling of the sign-off figures (run r12). On the rebuilt top of
+run r14 the worst drops of the two runs are in the same ratio (11.93 and
+14.92 mV on VDD, 11.80 and 14.75 mV on VSS); the nodes were not compared
+there. On the layouts of run r14 the flow's figures lie above the
+sign-off's by 0.21 points in the partition and 0.33 points at the top on VDD
+at the virus power, and by 0.26 and 0.41 points at 1.25 times. The gap comes from
 the flow's higher cell power, which moves its worst spot onto cells: in the
 partition the row of cells beside ``memory_clock_buffer_6`` at (86.5, 32.1) um
-(4.52 mV on VDD), and at the top the clock buffers and repair buffers in the
-north channel near (121.9, 182.2) um (11.99 mV). The partition's flow figure
+(4.52 mV on VDD), and at the top the buffers in the north channel near (122.9, 184.4) um
+(11.93 mV in run r14, 11.99 mV near (121.9, 182.2) um in run r12). The partition's flow figure
 of 0.645% is above its 0.6% share, but only on the estimated activity. At
 the virus activity the same spot draws less and the sign-off figure is 0.440%.
 
-Hot spots cleared
------------------
+Hot spots
+---------
 
-Each hot spot below was found by one of the two solvers, cleared by a change
-to the grid or to the clock-buffer placement, and measured again with the
-same solver. Drops are given as recorded, in mV or as a share of
+Each hot spot in the two tables below was found by one of the two solvers,
+cleared by a change to the grid or to the clock-buffer placement, and
+measured again with the same solver. The last subsection gives the spots that
+release 1.1's virus run moved. Drops are given as recorded, in mV or as a share of
 0.7 V. Slack is the worst setup slack at SS and the worst hold slack at FF on
 the core clock.
 
@@ -233,6 +248,42 @@ In runs r09 and r10 the top's own paths went from 12.5 ps to 42.3 ps of setup
 slack in the flow's report. The placement changed with the new partition
 abstract of the same run, so this gain is not due to the grid.
 
+Release 1.1's virus run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The virus run of release 1.1 drives the status table, the packer and the
+AHB-Lite registers, which the run of release 1.0 left nearly idle. Both
+levels' drops were compared node by node between the sign-off runs r12 and
+r14 (the partition's layout is the same in both, the top's was rebuilt for a
+one-line RTL change and kept its grid):
+
+========================== ============== ============== ============== ==============
+Spot                       VDD, r12       VDD, r14       VSS, r12       VSS, r14
+========================== ============== ============== ============== ==============
+partition, profile memory  3.08 mV        3.08 mV        3.01 mV        3.02 mV
+top, node of ``u_pipe3``   9.60 mV        9.65 mV        6.25 mV        6.28 mV
+top, node of ``u_pipe0``   6.34 mV        6.36 mV        9.43 mV        9.46 mV
+top, spine between the     3.82 mV        3.77 mV        8.42 mV        9.51 mV
+status-table memories,
+within 5 um of (128.1,
+114.5) um
+========================== ============== ============== ============== ==============
+
+The new activity raises the VSS drop over the status table's logic in the
+spine by 1.09 mV, which makes it the top's worst VSS spot, 0.05 mV above the
+node of ``u_pipe0``. It was not cleared. The top's worst VSS drop can fall by
+no more than those 0.05 mV (0.007 points), because the partition's node
+follows, and its drop is set by the path from the bumps to the partition's
+pins, not by the spine. The level stays at 1.359% against its 1.8% share and
+the block at 2.237% against 3% at 1.25 times the power. A change to the
+spine's straps would also take routing tracks from the top's most crowded
+area. Denser M5 and M6 straps over the status-table logic are the change to
+make if the spine's drop must fall.
+
+The top's worst setup and hold slack went from +45.8 and +17.3 ps (run r12)
+to +37.2 and +17.5 ps (run r14). That change comes from the rebuilt layout,
+not from the grid, which is unchanged.
+
 The records leave some figures out. Slack before the clock-buffer move of run
 r04 was not recorded at either level, nor the slack on the placed top right
 after the grid change of run r02. Run r02 gives the level's worst drop, not
@@ -245,8 +296,8 @@ Pictures
 
 ``make pipe-ir-picture top-ir-picture`` draws both rails' drop over the
 straps from the last sign-off IR run, and the pictures are kept as
-``runs/pipe_ir_drop.png`` and ``runs/top_ir_drop.png``. They show the drop at
-the virus power. At 1.25 times every value is 1.25 times larger.
+``runs/pipe_ir_drop.png`` and ``runs/top_ir_drop.png``, drawn from run r14.
+They show the drop at the virus power. At 1.25 times every value is 1.25 times larger.
 
 .. figure:: ../runs/pipe_ir_drop.png
 
