@@ -93,11 +93,16 @@ the command:
   least 85% of the first draw and 70% of the second must make a run fail or
   hang.
 
+In run r14 the twelve runs took 22.1 s on the RTL in the partition's run and
+20.8 s in the top's, every run passed on the synthesized and final netlists
+from all four starts, and coverage reached 99.1% of lines and 98.4% of
+branches in the partition and 99.5% and 98.7% at the top.
+
 Mutants
 -------
 
-The mutant check of the sign-off command on commit c3d8ecd plus this change
-gave these results:
+The mutant check of the sign-off runs of record of release 1.1 (run r14)
+gave these results, the same draws and survivors as in release 1.0:
 
 ========== ======================= ======================= =========
 Level      All modules             Control logic           Survivors
