@@ -33,6 +33,9 @@ r12  voq_engine   sign-off     0685a38           +45.8        0          +17.3  
 r12  flat         flat timing  0685a38           +35.2 / +139 0          +16.1      n/a       n/a   n/a
 r13  voq_pipe     release      1cf3cc0           +46.5        0          +14.5      0         0     109.3 x 73.4
 r13  voq_engine   release      1cf3cc0           +45.8        0          +17.3      0         0     240.2 x 198.7
+r14  voq_pipe     sign-off     4655547           +46.5        0          +14.5      0         0     109.3 x 73.4
+r14  voq_engine   sign-off     4655547           +37.2        0          +17.5      0         0     240.2 x 198.7
+r14  flat         flat timing  4655547           +32.0 / +161 0          +16.1      n/a       n/a   n/a
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
