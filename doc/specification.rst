@@ -436,8 +436,9 @@ see that each unit is present at full size. ``make unit-cells`` generates
 them: it synthesizes each level again with the libraries, excluded cells,
 register policy and constraints of the level's own synthesis, but keeps every
 module, optimized across its borders, and counts each module's cells over all
-its instances. The figures below come from ``make unit-cells`` at commit ebf2d6b. The plan gave
-sizes by level only, so the Planned column holds the level's estimate.
+its instances. The figures below come from ``make unit-cells`` at commit
+65d714d, with only documents changed since. The plan gave sizes by level only,
+so the Planned column holds the level's estimate.
 
 ============================= ========================================================= ====== ====== =======
 Unit                          Modules                                                    Cells  Share Planned
@@ -462,21 +463,21 @@ flat synthesis                ``voq_pipe``                                      
 Unit                  Modules                                                    Cells  Share Planned
 ===================== ========================================================= ====== ====== =======
 status merge          ``status_merge``                                              44   0.2%
-status table          ``status_bank`` (2)                                        3,473  19.1%
+status table          ``status_bank`` (2)                                        3,473  19.0%
 event skid buffers    ``event_skid`` (4)                                           456   2.5%
 packer                ``fs_packer``                                              1,743   9.6%
-pool counters         ``pool_counters``                                          8,671  47.6%
-AHB registers         ``ahb_regs``                                               1,894  10.4%
-configuration bridge  ``cfg_bridge``                                             1,840  10.1%
+pool counters         ``pool_counters``                                          8,671  47.5%
+AHB registers         ``ahb_regs``                                               1,900  10.4%
+configuration bridge  ``cfg_bridge``                                             1,853  10.2%
 memory wrappers       ``sram_128x64_1r1w`` (2)                                       2   0.0%
 reset and clock cells ``reset_sync`` (4), ``sync_2ff`` (3), ``clock_gate`` (52)     90   0.5%
 top glue              ``voq_engine``                                                 5   0.0%
-sum of units                                                                    18,218 100.0%
-flat synthesis        ``voq_engine``                                            17,761         18,000
+sum of units                                                                    18,237 100.0%
+flat synthesis        ``voq_engine``                                            17,722         18,000
 ===================== ========================================================= ====== ====== =======
 
 The units add up to 530 cells (4.3%) more than the partition's flat synthesis
-and 457 cells (2.6%) more than the top's. The build that keeps the modules
+and 515 cells (2.9%) more than the top's. The build that keeps the modules
 holds 81 register bits of the partition that no other unit reads (56 profile
 bits in ``voq_wred`` and 25 held entry bits in ``voq_state``), which the flat
 synthesis removes together with the 29 gates that load only them. The rest are
@@ -491,15 +492,19 @@ The plan now takes the measured sizes in place of the estimate:
 Level     Estimate   Synthesized  Placed   Sign-off ceiling
 ========= ========== ============ ======== ================
 partition 24,000     12,196       15,068   48,000
-top       18,000     17,761       29,416   36,000
-block     114,000    66,545       89,688
+top       18,000     17,722       28,722   36,000
+block     114,000    66,506       88,994
 ========= ========== ============ ======== ================
 
-The placed figures are those of the layouts of run r12, without fill, decap
-and tap cells. Placement adds buffers for the clock tree, hold, ports and
-repair (2,338 in a partition, 11,518 at the top), and tie cells. The scan swap
-replaces flip-flops one for one and adds none. The run record (run r12) gives
-the placed cells by kind.
+The placed figures are those of the layouts of run r14, without fill, decap
+and tap cells. The partition's layout is the same as in run r12. Placement adds
+buffers for the clock tree, hold, ports and repair (2,338 in a partition,
+10,865 at the top), and tie cells. The scan swap replaces flip-flops one for
+one and adds none. By ``make cell-kinds`` in run r14, the top's 28,722 placed
+cells are 13,830 logic cells, 3,838 flip-flops, 52 clock gates, 10,865
+buffers and 137 tie cells. Of the buffers, 6,905 come from repair, 2,562 from
+hold repair, 1,018 from port buffering, 376 belong to the clock tree and 4 come
+from the change list.
 
 The partition estimate allowed about twice the logic that its units need. The
 VOQ state is held in the nine memories. Of the logic around them, a quarter is
