@@ -1,12 +1,88 @@
-Hawkbit-VOQ release 1.0
-=======================
+Hawkbit-VOQ release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 signs power and IR off again on a virus run that drives every
+unit. The release 1.0 virus run kept every pipe busy but left the status
+table's data, the packer, the flow-status port, the configuration bridge and
+most of the AHB-Lite registers idle, and no VOQ reached ``WM2``, so its power
+and IR figures were not those of a virus.
+
+What changed:
+
+- The virus run (``+test=virus``) keeps the four pipes in step over one VOQ
+  order, takes every VOQ through ``WM1``, ``WM2`` and ``WM3`` and back, uses
+  WRED and spill profiles in all 32 rows and pool limits near the pools'
+  levels, and carries an AHB-Lite transfer in every fabric cycle. It gives
+  4.0 updates per cycle, marks, WRED drops, pool drops and spills in every
+  pipe, 1,290 cells in its window and every VOQ that lost no packet across
+  every watermark both ways (Hawkbit-VOQ virus activity).
+- One RTL change, commit 65d714d: the configuration bridge takes the register
+  read multiplexer in the second cycle of each read's data phase. Before it,
+  AHB-Lite reads back to back held a bridged write past the 24 core cycles of
+  the specification (Configuration). The new virus run found it, and the
+  directed run's bridge check fails on the RTL before the change.
+- The partition's layout is byte for byte that of release 1.0. The top was
+  rebuilt for the RTL change with the same scripts, grid and change list.
+- Power and IR were signed off again on the new activity: 90.20 mW a
+  partition and 386.94 mW for the block; IR 0.440% and 0.431% in the
+  partition, 1.379% and 1.359% at the top, 2.273% on VDD and 2.237% on VSS
+  over both levels at 1.25 times the power (Hawkbit-VOQ static IR drop). The
+  new activity moved the top's worst VSS spot to the spine's status-table
+  logic; it was left, with the reason in the IR report.
+- The specification states that a state memory is read only for an
+  operation, which the virus activity report now checks on the routed
+  netlist, that the start of a sweep is free, and that the order of the
+  statuses sent after a core reset is free. The verification document
+  (Hawkbit-VOQ verification) records every mutant survivor and its decision.
+- The layout pictures attribute every placed cell to a unit of the
+  specification's Sizing tables or to a kind of cell that the flow adds.
+- Releases are named by their commit (``runs/releases.rst``).
+
+========================================= ================== ==================
+Target                                    Release 1.1        Release 1.0
+========================================= ================== ==================
+setup at SS, partition / top / flat       +46.5 / +37.2 /    +46.5 / +45.8 /
+                                          +32.0 ps           +35.2 ps
+hold at FF, partition / top / flat        +14.5 / +17.5 /    +14.5 / +17.3 /
+                                          +16.1 ps           +16.1 ps
+insertion and skew, ``core_clk``, flat    414.6 ps, 67.9 ps  422.9 ps, 72.7 ps
+power at virus activity, block            386.94 mW          384.89 mW
+static IR at 1.25 times virus power       VDD 2.27%,         VDD 2.26%,
+                                          VSS 2.24%          VSS 2.22%
+throughput, latency                       4.0, 13 cycles     4.0, 13 cycles
+========================================= ================== ==================
+
+The figures of release 1.1 are those of the sign-off runs of record, run
+r14; the release run is listed in ``runs/releases.rst``.
+
+Known weaknesses of release 1.1, beyond those of release 1.0 below that
+still hold:
+
+- At four updates per cycle the virus run leaves no idle issue slot, so the
+  pending bits and the refresh scan hold still in its window. Its queues never
+  fill, its operations on one VOQ are too far apart to forward, and a VOQ
+  holds at most three packets, so the upper depth and average bits hold
+  still. 511 VOQs lose a packet in the window, which keeps 12% of the VOQs
+  below ``WM3``.
+- Four mutants survive. A state memory read while idle shows at no port (the
+  virus activity report checks the property instead), and a wrong pending bit
+  when an event is lost shows only for a lone lost event of the drawn VOQ,
+  beyond the runs' time budget. The other two change nothing specified.
+- The top's worst VSS drop sits over the spine's status-table logic, 0.05 mV
+  above the partition's node.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the block over to chip integration: ``voq_engine``, the
 ingress VOQ admission and flow-status engine with its four ``voq_pipe``
 partitions, routed in ASAP7 at 1.0 GHz and signed off at both levels.
 
 Contents
---------
+~~~~~~~~
 
 The release is the repository at commit c3d8ecd. It holds:
 
@@ -39,7 +115,7 @@ reports, the documents above and a manifest with the checksum and generator
 of every file.
 
 Release run
------------
+~~~~~~~~~~~
 
 The release run (run r13) was made in a fresh checkout with an empty build
 folder: ``make signoff SIGNOFF_FLAGS=--release`` ended in SIGNOFF PASS at both
@@ -59,7 +135,7 @@ throughput, latency                      4.0 updates per cycle, 13 cycles
 ======================================== ==================================
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The register files have a typical-only timing view and a placeholder power
   model. Every figure that touches them is an estimate, and the power and IR
@@ -85,7 +161,7 @@ under ``$FLOW_HOME/platforms/asap7``. From a fresh checkout, with ``build``
 empty or a link to an empty folder::
 
    make signoff
-   make handoff HANDOFF_DOCS="doc/timing_report.rst doc/ir_report.rst doc/virus_activity.rst"
+   make handoff HANDOFF_DOCS="doc/timing_report.rst doc/ir_report.rst doc/virus_activity.rst doc/virus_activity_pipe.inc doc/virus_activity_top.inc doc/verification.rst"
 
 ``make signoff`` takes about an hour on 15 cores and ends with a line that
 says that every level and every own check ran without a failure. A stage is

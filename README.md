@@ -13,36 +13,40 @@ VOQ updates per core cycle.
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints and every timing exception in
 `doc/constraints.rst`, and `doc/integration.rst` lists what the chip must
-provide. `doc/design_review.rst` records the review of the plan. The timing
-report with the margin note, the IR report and the virus activity report are
-`doc/timing_report.rst`, `doc/ir_report.rst` and `doc/virus_activity.rst`.
+provide. `doc/design_review.rst` records the review of the plan, and
+`doc/verification.rst` the testbench, its runs and the mutant record. The
+timing report with the margin note, the IR report and the virus activity
+report are `doc/timing_report.rst`, `doc/ir_report.rst` and
+`doc/virus_activity.rst`.
 
 ## Targets
 
-Figures come from the sign-off runs of record (run r12, `signoff run
---record`, on the layouts of commit 0685a38 with the sign-off configuration
-of this commit) and from the project's own checks on the same layouts. "Flat"
-means both levels' routed netlists and parasitics timed as one.
+Figures come from the sign-off runs of record of release 1.1 (run r14, `make
+signoff SIGNOFF_FLAGS=--record` at commit 4655547) and from the project's own
+checks in the same call. "Flat" means both levels' routed netlists and
+parasitics timed as one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 4.0 updates per cycle | 4.0 | virus run, r12 |
-| Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench, r12 |
-| Core clock, 1.0 GHz, setup uncertainty 30 ps | met at SS | pipe +46.5 ps, top +45.8 ps (sign-off); flat +35.2 ps | r12 |
-| Fabric clock, 800 MHz, setup uncertainty 38 ps | met at SS | flat +138.8 ps | r12 |
-| Hold, uncertainty 8 ps | met at SS and FF | pipe +14.5 ps, top +17.3 ps (sign-off, FF); flat +16.1 ps | r12 |
-| Scan shift, 100 MHz, `scan_en` timed | met at SS, TT, FF | flat `scan_en` setup +4,541 ps, hold +29.6 ps | r12 |
-| Insertion delay | at most 595 ps flat | 422.9 ps core, 288.9 ps fabric | r12 |
-| Skew | at most 100 ps flat | 72.7 ps core, 28.5 ps fabric | r12 |
-| SLVT share | at most 28% of cells | 1.7% partition, 3.2% top, 2.2% block | r12 |
-| Static IR at 1.25 times virus power, both levels | at most 3% per rail | VDD 2.26%, VSS 2.22% | r12 |
-| Static IR at virus power, partition | at most 0.6% | VDD 0.440%, VSS 0.431% (90.0 mW) | r12 |
-| Static IR at virus power, top | at most 1.8% | VDD 1.372%, VSS 1.348% (384.9 mW) | r12 |
-| Starting utilization | 52% | 51.8% partition | r12 |
-| Outline at RTL freeze | 8,030 and 47,740 um2 | 8,026.7 um2 partition, 47,731.0 um2 block | r12 |
-| DRC, LVS | none beyond a stock block's | 0 markers and clean at both levels | r12 |
-| Partition size | about 24,000 cells | 12,196 synthesized, 15,068 placed | r12 |
-| Top size | about 18,000 cells | 17,761 synthesized at 20 pools, 29,416 placed | r12 |
+| Throughput | at least 4.0 updates per cycle | 4.0 | virus run, r14 |
+| Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench, r14 |
+| Power virus | all pipes busy, descriptors toggling, every VOQ across watermarks, every memory's ports active | every pipe busy in every cycle; VOQs across `WM1`, `WM2`, `WM3` both ways 100%, 99.6%, 88%; status table, packer and flow-status port active (1,290 cells in 6,450 cycles); an AHB-Lite transfer in every fabric cycle | virus run, r14 |
+| Core clock, 1.0 GHz, setup uncertainty 30 ps | met at SS | pipe +46.5 ps, top +37.2 ps (sign-off); flat +32.0 ps | r14 |
+| Fabric clock, 800 MHz, setup uncertainty 38 ps | met at SS | flat +160.9 ps | r14 |
+| Hold, uncertainty 8 ps | met at SS and FF | pipe +14.5 ps, top +17.5 ps (sign-off, FF); flat +16.1 ps | r14 |
+| Scan shift, 100 MHz, `scan_en` timed | met at SS, TT, FF | flat `scan_en` setup +4,315.6 ps, hold +31.9 ps | r14 |
+| Insertion delay | at most 595 ps flat | 414.6 ps core, 303.7 ps fabric | r14 |
+| Skew | at most 100 ps flat | 67.9 ps core, 28.7 ps fabric | r14 |
+| SLVT share | at most 28% of cells | 1.7% partition, 3.5% top, 2.3% block | r14 |
+| Power at virus activity | estimate | 90.20 mW partition, 386.94 mW block (179.4 mW at the specification's memory figures alone) | r14 |
+| Static IR at 1.25 times virus power, both levels | at most 3% per rail | VDD 2.27%, VSS 2.24% | r14 |
+| Static IR at virus power, partition | at most 0.6% | VDD 0.440%, VSS 0.431% | r14 |
+| Static IR at virus power, top | at most 1.8% | VDD 1.379%, VSS 1.359% | r14 |
+| Starting utilization | 52% | 51.8% partition | r14 |
+| Outline at RTL freeze | 8,030 and 47,740 um2 | 8,026.7 um2 partition, 47,731.0 um2 block | r14 |
+| DRC, LVS | none beyond a stock block's | 0 markers and clean at both levels | r14 |
+| Partition size | about 24,000 cells | 12,196 synthesized, 15,068 placed | r14 |
+| Top size | about 18,000 cells | 17,722 synthesized at 20 pools, 28,722 placed | r14 |
 
 The IR figure at 1.25 times adds the two levels' sign-off drops and scales
 them by 1.25, since the static solve is linear in current. The register files
@@ -51,30 +55,30 @@ touches them is an estimate (see below).
 
 ## Status
 
-This is release 1.0 (commit c3d8ecd; release note `doc/release.rst`, releases by commit in `runs/releases.rst`). Both
-levels are signed off: the partition's whole sign-off run ends in SIGNOFF
-PASS (28 passed) and the top's in SIGNOFF PASS (31 passed, the `frozen`,
-`levels` and `die_area_um2` goal included), both with `--record` (run r12).
-The release run (run r13) rebuilt both levels in a fresh checkout of commit
-1cf3cc0 with `make signoff SIGNOFF_FLAGS=--release`, which ended in SIGNOFF
-PASS at both levels with nothing open and every own check passing, and gave
-the same layouts byte for byte and the same figures; `make handoff` then wrote
-and checked the hand-off views. The commits after 1cf3cc0 change documents,
-run records and the flat timing script's handling of a broken input, which
-was run again there. RTL freeze stands at commit a0f65aa; nothing in `rtl/`
-has changed since.
+This is release 1.1 (release note `doc/release.rst`, releases by commit in
+`runs/releases.rst`). Both levels are signed off on the virus run of this
+release: the partition's whole sign-off run ends in SIGNOFF PASS (28 passed)
+and the top's in SIGNOFF PASS (31 passed, the `frozen`, `levels` and
+`die_area_um2` goal included), both with `--record` (run r14), and every own
+check passed in the same call. The release run (run r15) rebuilt both levels
+in a fresh checkout with `make signoff SIGNOFF_FLAGS=--release`; see
+`runs/releases.rst` for its commit and result. RTL freeze stands at commit
+a0f65aa with one change since, commit 65d714d in `rtl/ahb_regs.sv`, made with
+the failing test that it names.
 
 Closed:
-- the specification, interface, constraints and integration notes and the
-  review table (`doc/`), with every review case covered by a named test or
-  run; every timing exception with its endpoints, reason and backing in the
-  constraints document;
-- the RTL of both levels, with `POOL_COUNT` at 20, frozen;
+- the specification, interface, constraints, integration notes,
+  verification document and the review table (`doc/`), with every review case
+  covered by a named test or run; every timing exception with its endpoints,
+  reason and backing in the constraints document;
+- the RTL of both levels, with `POOL_COUNT` at 20;
 - the testbench: twelve runs pass on the RTL and on both levels' synthesized
   and routed netlists; coverage 99.1% of lines and 98.4% of branches in the
   partition, 99.5% and 98.7% at the top, with no exclusion; mutants 30 of 30
   and 17 of 20 in control logic in the partition, 29 of 30 and 18 of 20 at
-  the top;
+  the top, each survivor decided in the mutant record;
+- the virus run, which drives every unit (Hawkbit-VOQ virus activity), with
+  power and IR signed off on it;
 - the flow to routed GDS for both levels, with scan, clock trees, fill, a
   change stage after the finished layout (`make pipe-eco top-eco`, change
   lists under `eco/`), and the partition's views written one corner to a
@@ -85,35 +89,45 @@ Closed:
 - the project's own checks, each seen to fail on a bad input: flat timing with
   insertion, skew and parasitics, scan enable timing, SLVT share, the floorplan
   and scan check, scan shift through every chain, the four-state reset
-  simulation, cells by kind, cells by unit and the change stage's stop.
+  simulation, cells by kind, cells by unit, the change stage's stop and the
+  virus activity report (with its check that a state memory is read only for
+  an operation).
 
 Open and known weaknesses:
 - the kit's DRC deck runs on a sample of windows (36 of the partition's 96
   and 100 of the die's 500); LVS traces metal and vias to the cells' pins
   without device extraction, since the kit has no LVS deck; the `rtl` check
-  settles 8 (partition) and 662 (top) of its compare points by random
-  simulation rather than proof (`equiv` proves both netlists with the scan
-  controls at 0);
+  settles some compare points by random simulation rather than proof
+  (`equiv` proves both netlists with the scan controls at 0);
 - the register files have typical-only timing and a placeholder power model.
   Sign-off adds the specification's estimate (4 mW per 128x64, 1.5 mW per
-  32x46) to the Liberty figure, so the block counts 384.9 mW where the
-  specification's memory figures alone give about 177 mW. Every power and IR
+  32x46) to the Liberty figure, so the block counts 386.9 mW where the
+  specification's memory figures alone give about 179 mW. Every power and IR
   figure is therefore an estimate, on the high side (Hawkbit-VOQ virus
   activity);
-- the virus run crosses the first watermark of every VOQ, but its events
-  reach the status table with the code that the table already holds, so the
-  table's data, the packer and the flow-status port stay nearly idle in its
-  window, and the top's logic power is low;
+- at four updates per cycle the virus run leaves no idle issue slot, so the
+  pending bits and the refresh scan hold still in its window; its queues
+  never fill, its operations on one VOQ are too far apart to forward, and a
+  VOQ holds at most three packets, so the upper depth and average bits hold
+  still (the virus activity report names every such group);
+- 511 of the 4,096 VOQs lose a packet to a WRED or pool-full drop in the
+  virus window, so 88% of the VOQs cross `WM3` both ways;
 - under a sustained status-change rate above two table rows per cycle,
   deferred statuses wait for idle issue slots (the specification states the
   rate);
 - the top's own registers take `scan_en` along a chain of repair buffers
-  (1,128 ps at SS), with 4.5 ns of slack left;
-- the flow's 15 ps hold margin keeps hold buffers that the constraints alone
-  would not need, about 700 in each partition and 2,600 at the top (run r12);
-- mutant survivors: a state memory's read enable stuck at 1 while idle, which
-  changes no output, a wrong pending bit set when an event is lost, the reset
-  value of the pending scan pointer, and a pending clear on reset.
+  (1,347 ps at SS), with 4.3 ns of slack left;
+- hold buffers that the constraints alone would not need: the flow's 15 ps
+  hold margin keeps about 700 in the partition and 1,500 at the top, and 103
+  in the partition and 813 at the top (43 on output ports) have more than the
+  margin even without their chain at final timing; none was removed (cells by
+  kind, run r14);
+- four mutant survivors (Hawkbit-VOQ verification, Mutants): a state memory
+  read while idle, which no port shows (the activity report checks the
+  property on the routed netlist instead); a wrong pending bit when an event
+  is lost, which only a lone lost event of the drawn VOQ shows, beyond the
+  runs' time budget; and two that change nothing specified. No run makes a
+  lone lost event, so the recovery of one is not tested on its own.
 
 The locked size limits read 48,000 cells for the partition and 36,000 for the
 top, twice the requirements' estimates of 24,000 and 18,000. They are a
