@@ -477,7 +477,7 @@ signoff: signoff-layout
 # Hand-off to chip integration: each level's GDS, abstract, timing views,
 # routed netlists, parasitics and constraints, the virus activity and the
 # sign-off report, with a manifest of them all. HANDOFF_DOCS names documents
-# written by hand that go along. The hand-off builds any layout that is
+# that go along. The hand-off builds any layout that is
 # missing or out of date first; to hand off the layouts as they stand, add
 # the -o options that make -s handoff-keep prints.
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -589,10 +589,10 @@ $(HANDOFF_CHECK): $(HANDOFF_VIEWS) $(HANDOFF_DIR)/voq_engine/voq_engine_func.sdc
 	@cp $(HANDOFF_WORK)/view_check/check.txt $@
 	@$(call handoff_record,make handoff-check (scripts/handoff_check),the views against the flat $(FINAL) layout with voq_engine_func.sdc)
 
-# Documents written by hand
+# Documents, and the tables that the activity report includes
 define handoff_doc_rule
 $(HANDOFF_DIR)/docs/$(notdir $(1)): $(1)
-	$$(call handoff_copy,$$<,written by hand,$(1))
+	$$(call handoff_copy,$$<,$(if $(filter %.inc,$(1)),make virus-activity (scripts/virus_activity),written by hand),$(1))
 endef
 $(foreach document,$(HANDOFF_DOCS),$(eval $(call handoff_doc_rule,$(document))))
 
