@@ -55,8 +55,15 @@ static IR at 1.25 times virus power       VDD 2.27%,         VDD 2.26%,
 throughput, latency                       4.0, 13 cycles     4.0, 13 cycles
 ========================================= ================== ==================
 
-The figures of release 1.1 are those of the sign-off runs of record, run
-r14; the release run is listed in ``runs/releases.rst``.
+The figures of release 1.1 are those of the sign-off runs of record (run
+r14). The release run (run r15) rebuilt both levels in a fresh checkout of
+commit 71f7d8e with an empty build folder: ``make signoff
+SIGNOFF_FLAGS=--release`` ended in SIGNOFF PASS at both levels with nothing
+open (``voq_pipe`` 29 passed, ``voq_engine`` 32 passed), every own check
+passed, the record matched run r14's figures, and the layouts are byte for
+byte those of run r14. ``make handoff`` then wrote the views and checked them
+against flat timing within 1.5 ps. The commits after 71f7d8e change only
+documents, run records and the hand-off manifest's labels.
 
 Known weaknesses of release 1.1, beyond those of release 1.0 below that
 still hold:

@@ -36,6 +36,8 @@ r13  voq_engine   release      1cf3cc0           +45.8        0          +17.3  
 r14  voq_pipe     sign-off     4655547           +46.5        0          +14.5      0         0     109.3 x 73.4
 r14  voq_engine   sign-off     4655547           +37.2        0          +17.5      0         0     240.2 x 198.7
 r14  flat         flat timing  4655547           +32.0 / +161 0          +16.1      n/a       n/a   n/a
+r15  voq_pipe     release      71f7d8e           +46.5        0          +14.5      0         0     109.3 x 73.4
+r15  voq_engine   release      71f7d8e           +37.2        0          +17.5      0         0     240.2 x 198.7
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
@@ -46,7 +48,7 @@ their slack is the sign-off command's (setup at SS, hold at FF, the top on the
 partition's views), the overflow column gives the sign-off router checker's
 markers (starred where they were not overflow but keepout faults), and DRC is
 the kit's deck. ``runs/signoff.csv`` holds the figures of the last recorded
-run of each level, written by ``signoff run --record``. Run r13 is ``make
+run of each level, written by ``signoff run --record``. Runs r13 and r15 are ``make
 signoff`` with the release bars in a fresh checkout, then ``make handoff``.
 
 Releases are listed by commit, with the runs that give their figures, in

@@ -61,8 +61,12 @@ release: the partition's whole sign-off run ends in SIGNOFF PASS (28 passed)
 and the top's in SIGNOFF PASS (31 passed, the `frozen`, `levels` and
 `die_area_um2` goal included), both with `--record` (run r14), and every own
 check passed in the same call. The release run (run r15) rebuilt both levels
-in a fresh checkout with `make signoff SIGNOFF_FLAGS=--release`; see
-`runs/releases.rst` for its commit and result. RTL freeze stands at commit
+in a fresh checkout of commit 71f7d8e with `make signoff
+SIGNOFF_FLAGS=--release`, which ended in SIGNOFF PASS at both levels with
+nothing open and every own check passing, gave the layouts of run r14 byte for
+byte and matched its recorded figures; `make handoff` then wrote and checked
+the hand-off views. The commits after 71f7d8e change documents, run records
+and the hand-off manifest's labels. RTL freeze stands at commit
 a0f65aa with one change since, commit 65d714d in `rtl/ahb_regs.sv`, made with
 the failing test that it names.
 
