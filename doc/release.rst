@@ -4,8 +4,8 @@ Hawkbit-VOQ release notes
 Release 1.1
 -----------
 
-Release 1.1 signs power and IR off again on a virus run that drives every
-unit. The release 1.0 virus run kept every pipe busy but left the status
+Release 1.1 is commit f192445. It signs power and IR off again on a virus
+run that drives every unit. The release 1.0 virus run kept every pipe busy but left the status
 table's data, the packer, the flow-status port, the configuration bridge and
 most of the AHB-Lite registers idle, and no VOQ reached ``WM2``, so its power
 and IR figures were not those of a virus.

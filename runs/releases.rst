@@ -11,9 +11,14 @@ Release Commit   Sign-off runs of record       Release run
 ======= ======== ============================= ============================================
 1.0     c3d8ecd  r12 (layouts of 0685a38)      r13 (fresh checkout of 1cf3cc0, same layouts
                                                byte for byte)
+1.1     f192445  r14 (commit 4655547)          r15 (fresh checkout of 71f7d8e, layouts of
+                                               r14 byte for byte)
 ======= ======== ============================= ============================================
 
 Release 1.0's commit is 846e8da with one line added to the README, and every
 commit between 1cf3cc0 and it changes documents, run records and the flat
-timing script's handling of a broken input (run r13). The release note
-(Hawkbit-VOQ release 1.0) describes the release.
+timing script's handling of a broken input (run r13). Every commit between
+71f7d8e and release 1.1's commit changes documents, run records and the
+hand-off manifest's labels (run r15), and the commit after it adds the
+release's row to this table. The release notes (Hawkbit-VOQ release notes)
+describe each release.

@@ -55,8 +55,8 @@ touches them is an estimate (see below).
 
 ## Status
 
-This is release 1.1 (release note `doc/release.rst`, releases by commit in
-`runs/releases.rst`). Both levels are signed off on the virus run of this
+This is release 1.1, commit f192445 (release notes `doc/release.rst`,
+releases by commit in `runs/releases.rst`). Both levels are signed off on the virus run of this
 release: the partition's whole sign-off run ends in SIGNOFF PASS (28 passed)
 and the top's in SIGNOFF PASS (31 passed, the `frozen`, `levels` and
 `die_area_um2` goal included), both with `--record` (run r14), and every own
