@@ -18,3 +18,10 @@ proc repair_routed {setup_margin hold_margin rules} {
 proc write_partition_abstract {lef edge_detail} {
   write_abstract_lef -bloat_factor 0 -edge_detail $edge_detail $lef
 }
+
+# Repair for the libraries' and constraints' limits alone: no buffers for
+# switching neighbours on nets into or over hardened blocks, on resets or on
+# long wires, which the router's own timing counts and no limit asks for.
+proc repair_limits_only {} {
+  set_signoff_parts -noise_cures 0
+}
