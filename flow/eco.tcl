@@ -19,7 +19,8 @@ foreach line $lines {
   }
   set place "$change_file line $number"
   lassign $words verb name master
-  if {"$verb [llength $words]" ni {{size 3} {insert_buffer 3} {remove_buffer 2} {branch 4} {repair 2}}} {
+  if {"$verb [llength $words]" ni {{size 3} {insert_buffer 3} {remove_buffer 2} {branch 4} {repair 2}
+      {remove_hold_buffers 1}}} {
     error "$place: unknown change '[join $words]'"
   }
   if {$verb eq "branch"} {
@@ -119,6 +120,10 @@ proc cell_count {} {
   }
   return $cells
 }
+proc hold_buffer_count {} {
+  global block
+  return [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^hold\d+$}]]
+}
 
 # Time the finished layout on its own parasitics, one corner at a time
 set finish_spef [file rootname $::env(IN)].spef
@@ -131,6 +136,7 @@ foreach corner {slow fast} {
 set before [slack_figures]
 set markers_before [router_markers $reports/eco_drc_before.rpt]
 set cells_before [cell_count]
+set holds_before [hold_buffer_count]
 
 # Place, master and orientation of each cell, and the pins of each signal net
 proc cell_places {} {
@@ -221,9 +227,228 @@ proc branch_pin {source pin master number} {
   $buffer setPlacementStatus PLACED
 }
 
+# Hold slack of a buffer's worst path at a corner, with and without the
+# buffer's own delay on it; empty where no hold path runs through it. The
+# timer gives a worst path for each clock, so every one is looked at.
+proc hold_room {name corner} {
+  set room {}
+  foreach path [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner] {
+    set arrivals {}
+    foreach point [get_property $path points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if {![dict exists $arrivals $name/A] || ![dict exists $arrivals $name/Y]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    set without [expr {$slack - [dict get $arrivals $name/Y] + [dict get $arrivals $name/A]}]
+    if {![llength $room] || $without < [lindex $room 1]} {
+      set room [list $slack $without]
+    }
+  }
+  return $room
+}
+
+# Worst slack of the paths through some pins or nets at a corner
+proc worst_through {objects side corner} {
+  set worst 1e9
+  if {[llength $objects]} {
+    foreach path [find_timing_paths -through $objects -path_delay $side -corner $corner] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# Put a removed buffer back in its place, on the pins that it had. The
+# buffer's two nets became one, and the pins of the side that lost its net
+# move to a new net of the old name.
+proc put_back {record} {
+  global block
+  lassign $record name master location orient input_name output_name input_pins output_pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  if {[$block findNet $input_name] ne "NULL"} {
+    set kept_net [$block findNet $input_name]
+    set new_net [odb::dbNet_create $block $output_name]
+    set moved $output_pins
+    [$inst findITerm A] connect $kept_net
+    [$inst findITerm Y] connect $new_net
+  } else {
+    set kept_net [$block findNet $output_name]
+    set new_net [odb::dbNet_create $block $input_name]
+    set moved $input_pins
+    [$inst findITerm A] connect $new_net
+    [$inst findITerm Y] connect $kept_net
+  }
+  foreach pin $moved {
+    $pin disconnect
+    $pin connect $new_net
+  }
+}
+
+# Pins that a removed buffer drove, and those of later removed buffers in
+# its place
+proc final_load_names {name} {
+  global removed_loads
+  set names {}
+  foreach pin [dict get $removed_loads $name] {
+    set owner [join [lrange [split $pin /] 0 end-1] /]
+    if {[dict exists $removed_loads $owner]} {
+      lappend names {*}[final_load_names $owner]
+    } else {
+      lappend names $pin
+    }
+  }
+  return $names
+}
+proc final_loads {name} {
+  set names [final_load_names $name]
+  if {![llength $names]} {
+    return {}
+  }
+  return [concat [get_pins -quiet $names] [get_ports -quiet $names]]
+}
+
+# Remove the hold buffers (hold<N>) that no path needs. They are tried one
+# at a time, those with the most room first, so that a chain loses as many
+# as its paths allow. A removal stands when the hold paths through the loads
+# keep the margin at both corners and no setup path through the nets falls
+# below the setup margin, the level's worst setup slack or its own slack
+# before. Otherwise the buffer is put back. A buffer with no hold path stays,
+# since it may serve a check that the layout constraints leave out.
+proc remove_hold_buffers {margin} {
+  global block setup_margin rewired hold_outcomes removed_loads before
+  set started [clock seconds]
+  foreach corner {slow fast} {
+    set setup_floor($corner) [expr {max($setup_margin, [dict get $before "$corner setup worst"])}]
+  }
+
+  # Keep 1 ps more than the margin. A merged net is timed on estimated wires
+  # until it is routed, and on release 1.1's partition at a 5 ps margin the
+  # routed hold slack near the margin came out up to 1 ps below the estimate.
+  set hold_floor [expr {$margin + 1.0}]
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {[regexp {^hold\d+$} $name] && $cell ne "" && [get_property $cell is_buffer] && ![$inst isDoNotTouch]} {
+      lappend names $name
+    }
+  }
+
+  # Order the buffers by their least room at either corner
+  set order {}
+  foreach name $names {
+    set least ""
+    foreach corner {slow fast} {
+      set room [hold_room $name $corner]
+      if {[llength $room] && ($least eq "" || [lindex $room 1] < $least)} {
+        set least [lindex $room 1]
+      }
+    }
+    lappend order [list $name [expr {$least eq "" ? -1e9 : $least}]]
+  }
+  puts "[llength $names] hold buffers, timed in [expr {[clock seconds] - $started}] s"
+
+  set removed 0
+  set tried 0
+  foreach item [lsort -real -decreasing -index 1 $order] {
+    set name [lindex $item 0]
+    set inst [$block findInst $name]
+
+    # Time the buffer's paths without its delay, as they stand now
+    set rooms {}
+    foreach corner {slow fast} {
+      set room [hold_room $name $corner]
+      if {![llength $room]} {
+        break
+      }
+      dict set rooms $corner $room
+    }
+    if {[dict size $rooms] < 2} {
+      dict set hold_outcomes $name [list "no hold path"]
+      continue
+    }
+    set least [tcl::mathfunc::min [lindex [dict get $rooms slow] 1] [lindex [dict get $rooms fast] 1]]
+    if {$least < $hold_floor} {
+      dict set hold_outcomes $name [list needed {*}[dict get $rooms slow] {*}[dict get $rooms fast]]
+      continue
+    }
+
+    # Note the buffer's place and pins, and the setup slack through its nets
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set input_pins {}
+    set output_pins {}
+    foreach {net side} [list $input_net input_pins $output_net output_pins] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend $side $iterm
+        }
+      }
+      lappend $side {*}[$net getBTerms]
+    }
+    set record [list $name [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$input_net getName] [$output_net getName] $input_pins $output_pins]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+    lappend loads {*}[get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name/Y]]]
+    set nets [list [get_nets -of_objects [get_pins $name/A]] [get_nets -of_objects [get_pins $name/Y]]]
+    foreach corner {slow fast} {
+      set setup_before($corner) [worst_through $nets max $corner]
+    }
+
+    # Remove it and time the paths through its loads again
+    incr tried
+    remove_buffers [sta::find_instance $name]
+    if {[$block findInst $name] ne "NULL"} {
+      dict set hold_outcomes $name [list stays]
+      continue
+    }
+    dict set rewired [lindex $record 4] 1
+    dict set rewired [lindex $record 5] 1
+    set merged [get_nets -of_objects [lindex $loads 0]]
+    set after {}
+    set failed 0
+    foreach corner {slow fast} {
+      set hold [worst_through $loads min $corner]
+      set setup [worst_through $merged max $corner]
+      lappend after $hold
+      if {$hold < $hold_floor || $setup < min($setup_before($corner), $setup_floor($corner))} {
+        set failed 1
+      }
+    }
+    if {$failed} {
+      put_back $record
+      dict set hold_outcomes $name [list "put back" {*}[dict get $rooms slow] {*}[dict get $rooms fast] {*}$after]
+      continue
+    }
+    incr removed
+    dict set hold_outcomes $name [list removed {*}[dict get $rooms slow] {*}[dict get $rooms fast]]
+    dict set removed_loads $name [lmap pin $loads {get_full_name $pin}]
+    if {$removed % 100 == 0} {
+      puts "removed $removed of $tried hold buffers tried ([expr {[clock seconds] - $started}] s)"
+    }
+  }
+
+  # Time the loads of every removed buffer once all are out
+  foreach name [dict keys $removed_loads] {
+    foreach corner {slow fast} {
+      dict lappend hold_outcomes $name [worst_through [final_loads $name] min $corner]
+    }
+  }
+  puts [format "removed %d of %d hold buffers with a hold margin of %s ps, %d tried (%d s)" $removed \
+    [llength $names] $margin $tried [expr {[clock seconds] - $started}]]
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set touched {}
+set rewired {}
+set hold_outcomes {}
+set removed_loads {}
 set largest_move 0.0
 set moved_cell none
 if {[llength $changes]} {
@@ -259,6 +484,9 @@ if {[llength $changes]} {
             error "$name stays"
           }
         }
+        remove_hold_buffers {
+          remove_hold_buffers $hold_margin
+        }
         repair {
           switch $name {
             setup {repair_timing -setup -setup_margin $setup_margin}
@@ -285,6 +513,14 @@ if {[llength $changes]} {
   set nets_after [net_pins]
   dict for {name pins} $nets_after {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+
+  # Removing a buffer takes the wires off its nets, so those nets are routed
+  # again even where a buffer was put back on the pins it had
+  foreach name [dict keys $rewired] {
+    if {[$block findNet $name] ne "NULL"} {
       dict set touched $name 1
     }
   }
@@ -378,6 +614,7 @@ if {[llength $changes]} {
 global_connect
 set markers_after [router_markers $reports/eco_drc.rpt]
 set cells_after [cell_count]
+set holds_after [hold_buffer_count]
 
 set grid_check {}
 set port_check 1
@@ -432,14 +669,46 @@ foreach corner {slow fast} {
 set after [slack_figures]
 report_stage_timing after_eco
 
+# List the hold buffers that the change list tried to remove, with the hold
+# slack through the loads of each removed one on the new wires
+if {[dict size $hold_outcomes]} {
+  set file [open $reports/eco_hold_buffers.txt w]
+  puts $file "Hold buffers tried for removal with a hold margin of $hold_margin ps. Worst hold slack"
+  puts $file "in ps at the slow and fast corners through the buffer, through it without its own"
+  puts $file "delay, and through its loads after removal: on estimated wires once every removal"
+  puts $file "was made, or as tried for a buffer put back, and on the new wires."
+  puts $file [format "%-12s %-12s %7s %7s %7s %7s %7s %7s %7s %7s" buffer outcome slow without fast without \
+    "est slow" fast "routed" fast]
+  dict for {name outcome} $hold_outcomes {
+    set figures [lrange $outcome 1 end]
+    if {[dict exists $removed_loads $name]} {
+      foreach corner {slow fast} {
+        lappend figures [worst_through [final_loads $name] min $corner]
+      }
+    }
+    set figures [lmap value $figures {
+      if {$value < 1e9} {format %7.1f $value} else {format %7s -}
+    }]
+    puts $file [format "%-12s %-12s %s" $name [lindex $outcome 0] [join $figures " "]]
+  }
+  close $file
+}
+
 # Compare before and after. Slack may not fall by over 1 ps, no total
-# negative slack may grow, and no router marker may stay.
+# negative slack may grow, and no router marker may stay. Hold slack may fall
+# as far as the hold margin but never below it, because removing hold buffers
+# spends the slack above the margin on purpose. A level that is already below
+# the margin keeps the 1 ps bound.
 set faults {}
 set table [format "%-24s %10s %10s" "" before after]
 dict for {key old} $before {
   set new [dict get $after $key]
   append table \n [format "%-24s %10.1f %10.1f" "$key ps" $old $new]
-  if {[string match *worst $key] && $new < $old - 1.0} {
+  set floor [expr {$old - 1.0}]
+  if {[string match "* hold worst" $key] && $old >= $hold_margin} {
+    set floor $hold_margin
+  }
+  if {[string match *worst $key] && $new < $floor} {
     lappend faults [format "%s slack fell from %.1f to %.1f ps" $key $old $new]
   }
   if {[string match *total $key] && round($new * 100) < round($old * 100)} {
@@ -448,6 +717,7 @@ dict for {key old} $before {
 }
 append table \n [format "%-24s %10d %10d" "router markers" $markers_before $markers_after]
 append table \n [format "%-24s %10d %10d" "cells without fill" $cells_before $cells_after]
+append table \n [format "%-24s %10d %10d" "hold buffers" $holds_before $holds_after]
 append table \n [format "%-24s %10s %10d" "touched nets" "" [dict size $touched]]
 append table \n [format "%-24s %10s %10.3f %s" "largest move um" "" $largest_move $moved_cell]
 if {$markers_after} {

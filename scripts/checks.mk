@@ -157,3 +157,58 @@ scan-enable-timing-fails: $(BUILD)/pipe/$(FINAL).odb
 	done
 	@test ! -e $(SCAN_ENABLE_FAILS)/scan_enable.txt
 	@echo "the check failed on the held scan enable at every corner, as it should"
+
+# Hold margin
+
+# The flow's hold slack of each level's finished layout against the sign-off's
+# at the same endpoints, in OUT/LEVEL where OUT is given. The nets that the
+# change list touched must be those of the layout that the sign-off timed.
+HOLD_MARGIN_STAGE ?= 11_finish
+HOLD_MARGIN_FAILS = $(call hold_margin_out,pipe)/hold_margin_fails
+hold_margin_out = $(if $(OUT),$(OUT)/$(1),$(BUILD)/$(1)/reports)
+hold_margin_env = TOP=$($(1)_TOP) SDC=$($(1)_LAYOUT_SDC) LEFS="$($(1)_LEFS)" LIBS="$($(1)_LIBS)" \
+  FAST_LIBS="$($(1)_FAST_LIBS)" DONT_USE="$(DONT_USE)" KIT=$(KIT) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  ECO_NETS=$(BUILD)/$(1)/reports/eco_nets.txt LAYOUT_SESSION="$(layout_session)"
+
+.PHONY: hold-margin pipe-hold-margin top-hold-margin hold-margin-fails
+hold-margin: pipe-hold-margin top-hold-margin
+
+pipe-hold-margin: $(BUILD)/pipe/$(HOLD_MARGIN_STAGE).odb
+	@$(call hold_margin_env,pipe) scripts/hold_margin pipe $< $(SIGNOFF_RESULTS)/$(pipe_TOP) $(call hold_margin_out,pipe)
+
+top-hold-margin: $(BUILD)/top/$(HOLD_MARGIN_STAGE).odb $(top_VIEWS)
+	@$(call hold_margin_env,top) scripts/hold_margin top $< $(SIGNOFF_RESULTS)/$(top_TOP) $(call hold_margin_out,top)
+
+# Three broken copies of the partition's sign-off results must each fail: a
+# missing file, a slack row cut short, and endpoints renamed
+hold-margin-fails: $(BUILD)/pipe/$(HOLD_MARGIN_STAGE).odb
+	@mkdir -p $(HOLD_MARGIN_FAILS)
+	@for mode in missing garbled renamed; do \
+	  tclsh tests/cases/hold_margin_bad_results.tcl $$mode $(SIGNOFF_RESULTS)/$(pipe_TOP) $(HOLD_MARGIN_FAILS)/$$mode || exit 1; \
+	  if $(call hold_margin_env,pipe) scripts/hold_margin pipe $< $(HOLD_MARGIN_FAILS)/$$mode $(HOLD_MARGIN_FAILS)/$$mode \
+	      > $(HOLD_MARGIN_FAILS)/$$mode/check.log 2>&1; then \
+	    cat $(HOLD_MARGIN_FAILS)/$$mode/check.log; echo "the hold margin passed broken results ($$mode)"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(HOLD_MARGIN_FAILS)/$$mode/check.log; \
+	done
+	@grep -q "^FAIL .*/missing/timing/shift/SS/sta.tsv is missing" $(HOLD_MARGIN_FAILS)/missing/check.log
+	@grep -q "^FAIL .*/garbled/timing/func/FF/sta.tsv line [0-9]* is unparsed" $(HOLD_MARGIN_FAILS)/garbled/check.log
+	@grep -q "^FAIL func FF: [0-9]* of [0-9]* sign-off endpoints matched" $(HOLD_MARGIN_FAILS)/renamed/check.log
+	@for mode in missing garbled renamed; do test ! -e $(HOLD_MARGIN_FAILS)/$$mode/hold_margin.txt || exit 1; done
+	@echo "the hold margin failed on all three broken results, as it should"
+
+# The change stage on a list that takes the hold buffers off a path that
+# needs them must stop below the hold margin, and leave no database
+.PHONY: eco-hold-fails
+eco-hold-fails: $(ECO_FAILS_LAYOUT)
+	@mkdir -p $(ECO_FAILS_DIR)/reports
+	@rm -f $(ECO_FAILS_DIR)/12_eco.* $(ECO_FAILS_DIR)/hold_below_margin.changes
+	@$(eco_fails_env) OUT=$(ECO_FAILS_DIR)/hold_below_margin.changes \
+	  $(layout_session) tests/cases/eco_hold_below_margin.tcl > $(ECO_FAILS_DIR)/hold_below_margin_list.log 2>&1
+	@grep "^wrote" $(ECO_FAILS_DIR)/hold_below_margin_list.log
+	@if $(call eco_fails_run,$(ECO_FAILS_DIR)/hold_below_margin.changes,eco_hold_below_margin); then \
+	  echo "the stage passed a change that takes hold below the margin"; exit 1; fi
+	@grep "^fault: " $(ECO_FAILS_DIR)/eco_hold_below_margin.log
+	@grep -q "^fault: fast hold worst slack fell" $(ECO_FAILS_DIR)/eco_hold_below_margin.log
+	@test ! -e $(ECO_FAILS_DIR)/12_eco.odb
+	@echo "the stage stopped below the hold margin and left no database, as it should"
