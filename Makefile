@@ -299,13 +299,38 @@ $(BUILD)/$(1)/ir_drop.png: $(SIGNOFF_RESULTS)/$($(1)_TOP)/layout/final.def flow/
 endef
 $(foreach level,pipe top,$(eval $(call ir_picture_rule,$(level))))
 
-.PHONY: pipe-gds top-gds pipe-picture top-picture pipe-ir-picture top-ir-picture
+# Longest nets and worst setup paths over the layout picture, timed on the
+# finished layout. PATHS_RUN names the run or release in the title.
+LONGEST_NETS ?= 20
+WORST_PATHS ?= 10
+PATHS_RUN ?= commit $(shell git rev-parse --short HEAD)
+
+# paths_picture_rule LEVEL
+define paths_picture_rule
+$(BUILD)/$(1)/net_paths.tsv: $(BUILD)/$(1)/$(FINAL).odb $($(1)_LAYOUT_SDC) flow/net_paths.tcl $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS))
+	@echo "longest nets and worst setup paths of $($(1)_TOP)"
+	@DB=$(BUILD)/$(1)/$(FINAL).odb SPEF=$(BUILD)/$(1)/$(FINAL).spef SDC=$($(1)_LAYOUT_SDC) OUT=$$@ \
+	  LEFS="$($(1)_LEFS)" LIBS="$($(1)_LIBS)" NET_COUNT=$(LONGEST_NETS) PATH_COUNT=$(WORST_PATHS) \
+	  $$(layout_session) -log $(BUILD)/$(1)/net_paths.log flow/net_paths.tcl | grep --line-buffered -E "^(net_paths|FAIL|Error|\[ERROR)"
+
+$(BUILD)/$(1)/paths.png: $(BUILD)/$(1)/net_paths.tsv $(BUILD)/$(1)/final.def $(BUILD)/$(1)/1_synth.v $(RTL_FILES) flow/picture.py
+	@echo "paths picture of $($(1)_TOP)"
+	@$$(PICTURE_PYTHON) flow/picture.py paths --def $(BUILD)/$(1)/final.def --lefs $$($(1)_LEFS) $$($(1)_PICTURE_OPTIONS) \
+	  --synthesized $(BUILD)/$(1)/1_synth.v --rtl $$($(1)_RTL) --paths $$< --layout $(BUILD)/$(1)/$(FINAL).odb \
+	  --run "$$(PATHS_RUN)" --width 1600 --out $$@
+endef
+$(foreach level,pipe top,$(eval $(call paths_picture_rule,$(level))))
+$(BUILD)/top/paths.png: $(BUILD)/pipe/final.def
+
+.PHONY: pipe-gds top-gds pipe-picture top-picture pipe-ir-picture top-ir-picture pipe-paths-picture top-paths-picture
 pipe-gds: $(BUILD)/pipe/final.gds
 top-gds: $(BUILD)/top/final.gds
 pipe-picture: $(BUILD)/pipe/layout.png
 top-picture: $(BUILD)/top/layout.png
 pipe-ir-picture: $(BUILD)/pipe/ir_drop.png
 top-ir-picture: $(BUILD)/top/ir_drop.png
+pipe-paths-picture: $(BUILD)/pipe/paths.png
+top-paths-picture: $(BUILD)/top/paths.png
 
 # Equivalence of the placed netlist with the RTL
 .PHONY: pipe-equivalence

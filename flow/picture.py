@@ -248,6 +248,11 @@ class Canvas:
         x1, y1, x2, y2 = (round(value) for value in box)
         self.cell.shapes(self.layers[style]).insert(db.Box(x1, y1, x2, y2))
 
+    def line(self, style, points, width):
+        width = max(1, round(width))
+        path = db.Path([db.Point(round(x), round(y)) for x, y in points], width, width // 2, width // 2)
+        self.cell.shapes(self.layers[style]).insert(path)
+
     def text(self, style, string, x, y, size, rotate=False, halign="left", valign="bottom", bold=0):
         aligns = {"left": db.HAlign.HAlignLeft, "center": db.HAlign.HAlignCenter, "right": db.HAlign.HAlignRight,
                   "bottom": db.VAlign.VAlignBottom, "middle": db.VAlign.VAlignCenter, "top": db.VAlign.VAlignTop}
@@ -724,7 +729,7 @@ def pin_edges(layout, canvas, scale):
     return reach
 
 
-def block_picture(arguments):
+def block_picture(arguments, overlay=None):
     sizes = read_lef_sizes(arguments.lefs)
     say(f"reading {arguments.def_file}")
     layout = read_def(arguments.def_file, sizes, wanted=("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"))
@@ -764,16 +769,17 @@ def block_picture(arguments):
     synthesized = synthesized_names(contents, layout["design"], arguments.synthesized)
     hierarchy = read_hierarchy(arguments.rtl)
     entries, connected = attribute(layout, sizes, hierarchy, synthesized, set(inner))
+    shade = overlay.shade if overlay else (lambda color: color)
     styles = {}
     for index, (unit, _) in enumerate(UNITS[layout["design"]]):
-        styles[("unit", unit)] = canvas.style("unit " + unit, PALETTE[index % len(PALETTE)])
+        styles[("unit", unit)] = canvas.style("unit " + unit, shade(PALETTE[index % len(PALETTE)]))
     for kind, _ in FLOW_KINDS:
-        styles[("kind", kind)] = canvas.style("kind " + kind, KIND_COLORS[kind])
+        styles[("kind", kind)] = canvas.style("kind " + kind, shade(KIND_COLORS[kind]))
     counts = {}
     for component in cells:
         entry = entries[component["name"]]
         if entry not in styles:
-            styles[entry] = canvas.style("other " + entry[1], OTHER_COLOR)
+            styles[entry] = canvas.style("other " + entry[1], shade(OTHER_COLOR))
         counts[entry] = counts.get(entry, 0) + 1
     canvas.style("partition", "#dfe9f5", "#1f3f6f")
     canvas.style("partition memory", blend(MACRO_COLORS[0], 0.35), blend(MACRO_COLORS[0], 0.8, "#000000"))
@@ -828,7 +834,13 @@ def block_picture(arguments):
     top = die[3] + reach["top"] + 34 * font
     title = (f"{layout['design']}: {die_width / units:.1f} x {die_height / units:.1f} um, "
              f"{len(cells)} cells, {len(blocks)} hard blocks")
-    canvas.text("title", title, left, top - 8 * font, 16 * font, valign="top", bold=0.6 * font)
+    if overlay:
+        overlay.draw(canvas, layout, sizes, entries, set(inner), font)
+        top += 22 * font
+        canvas.text("title", overlay.title(layout), left, top - 8 * font, 16 * font, valign="top", bold=0.6 * font)
+        canvas.text("legend text", title, left, top - 30 * font, 13 * font, valign="top")
+    else:
+        canvas.text("title", title, left, top - 8 * font, 16 * font, valign="top", bold=0.6 * font)
 
     # Legend below the die
     legend = []
@@ -858,12 +870,16 @@ def block_picture(arguments):
         canvas.box(style, (x, y - 12 * font, x + 22 * font, y))
         canvas.text("legend text", text, x + 28 * font, y - 6 * font, 12 * font, valign="middle")
     bottom = legend_top - (len(legend) + columns - 1) // columns * row_height - 6 * font
-    notes = ["Signal routing, the M1 and M2 rails and the supply straps are not drawn.",
-        "Counts are placed cells. A logic cell without a hierarchical name takes the unit of most registers",
-        f"that its output reaches within {REACH} logic levels, or else of those that feed it.",
-        "A memory's tag is its instance name without u_, generate blocks and the bank index.",
-        "Pins are marked outside the die edge and named by bus, with their count.",
-        f"Drawn by flow/picture.py from {arguments.def_file}"]
+    if overlay:
+        bottom = overlay.tables(canvas, left, bottom - 10 * font, font)
+        notes = overlay.notes(arguments)
+    else:
+        notes = ["Signal routing, the M1 and M2 rails and the supply straps are not drawn.",
+            "Counts are placed cells. A logic cell without a hierarchical name takes the unit of most registers",
+            f"that its output reaches within {REACH} logic levels, or else of those that feed it.",
+            "A memory's tag is its instance name without u_, generate blocks and the bank index.",
+            "Pins are marked outside the die edge and named by bus, with their count.",
+            f"Drawn by flow/picture.py from {arguments.def_file}"]
     for note in notes:
         canvas.text("legend text", note, left, bottom, 11 * font, valign="top")
         bottom -= 17 * font
@@ -872,6 +888,8 @@ def block_picture(arguments):
     height = round((area[3] - area[1]) * scale)
     say(f"writing {arguments.out}, {arguments.width} x {height} pixels")
     canvas.save(arguments.out, area, arguments.width, height)
+    if overlay:
+        return
     path = os.path.splitext(arguments.out)[0] + "_cells.txt"
     with open(path, "w") as file:
         file.write("\n".join(count_lines(arguments, layout, cells, entries, connected, counts)) + "\n")
@@ -906,6 +924,327 @@ def count_lines(arguments, layout, cells, entries, connected, counts):
         lines.append(f"{'other cells':40s} {0:7d}")
     lines.append(f"{'placed cells':40s} {sum(counts.values()):7d}")
     return lines
+
+
+# Longest nets and worst setup paths over the block picture
+
+NET_COLOR = "#0a2f8f"
+PATH_COLORS = ["#d7191c", "#7b3294", "#e66101", "#008837", "#c51b7d", "#2c7bb6", "#8c510a", "#01665e",
+               "#4d4d4d", "#b2182b"]
+PASSING_KINDS = ("repair", "port", "hold", "change")
+
+# Cell fills are lightened this far towards white, so that the lines stand out
+FADE = 0.5
+
+
+def read_net_paths(path):
+    design, nets, paths = None, {}, {}
+    for number, line in enumerate(read_text(path, "list of nets and paths").splitlines(), start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        kind = fields[0]
+        try:
+            if kind == "design" and len(fields) == 3:
+                design = fields[1]
+            elif kind == "net" and len(fields) == 6 and int(fields[1]) not in nets:
+                nets[int(fields[1])] = {"name": fields[2], "length": float(fields[3]), "drivers": int(fields[4]),
+                                        "loads": int(fields[5]), "pins": []}
+            elif kind == "net_pin" and len(fields) == 7 and fields[2] in ("driver", "load"):
+                nets[int(fields[1])]["pins"].append({"role": fields[2], "pin": fields[3], "unit": fields[4],
+                                                     "x": float(fields[5]), "y": float(fields[6])})
+            elif kind == "path" and len(fields) == 8 and int(fields[1]) not in paths:
+                paths[int(fields[1])] = {"slack": float(fields[2]), "start": fields[3], "end": fields[4],
+                                         "count": int(fields[7]), "pins": []}
+            elif kind == "path_pin" and len(fields) == 7:
+                steps = paths[int(fields[1])]["pins"]
+                if int(fields[2]) != len(steps) + 1:
+                    fail(f"{path} line {number}: step {fields[2]} follows step {len(steps)}")
+                steps.append({"pin": fields[3], "unit": fields[4], "x": float(fields[5]), "y": float(fields[6])})
+            else:
+                fail(f"{path} line {number} does not parse: {line}")
+        except (ValueError, KeyError) as error:
+            fail(f"{path} line {number} does not parse ({error}): {line}")
+
+    # Check the counts that the list gives against its own lines
+    if design is None:
+        fail(f"{path} names no design")
+    if not nets or not paths:
+        fail(f"{path} holds {len(nets)} nets and {len(paths)} paths")
+    for rank, net in nets.items():
+        roles = [pin["role"] for pin in net["pins"]]
+        if roles.count("driver") != net["drivers"] or roles.count("load") != net["loads"] or not net["drivers"]:
+            fail(f"{path}: net {rank} has {roles.count('driver')} drivers and {roles.count('load')} loads, "
+                 f"not the {net['drivers']} and {net['loads']} it declares")
+    for rank, timing_path in paths.items():
+        if len(timing_path["pins"]) != timing_path["count"] or timing_path["count"] < 2:
+            fail(f"{path}: path {rank} has {len(timing_path['pins'])} pins, not {timing_path['count']}")
+        if timing_path["pins"][0]["pin"] != timing_path["start"] or timing_path["pins"][-1]["pin"] != timing_path["end"]:
+            fail(f"{path}: path {rank} does not run from its startpoint to its endpoint")
+    if sorted(nets) != list(range(1, len(nets) + 1)) or sorted(paths) != list(range(1, len(paths) + 1)):
+        fail(f"{path}: ranks are not numbered from 1 without gaps")
+    return design, nets, paths
+
+
+class PathsOverlay:
+    def __init__(self, arguments):
+        self.arguments = arguments
+        say(f"reading {arguments.paths}")
+        self.design, self.nets, self.paths = read_net_paths(arguments.paths)
+        say(f"{self.design}: {len(self.nets)} nets, {len(self.paths)} setup paths")
+
+    def shade(self, color):
+        return blend(color, FADE)
+
+    def title(self, layout):
+        return (f"{layout['design']}: longest nets and worst core_clk setup paths of {self.arguments.layout}, "
+                f"{self.arguments.run}")
+
+    # Unit of a cell, partition, memory or port as the picture attributes it
+    def label(self, name, unit):
+        if unit == "port":
+            return "port"
+        component = self.components.get(name)
+        if component is None:
+            fail(f"{self.arguments.paths} names {name}, which {self.arguments.def_file} lacks")
+        if component["master"] in self.partition_masters:
+            return f"partition {name}"
+        entry = self.entries.get(component["name"])
+        if entry is None:
+            return "cells of no kind"
+        return entry[1] if entry[0] != "kind" else dict(FLOW_KINDS)[entry[1]]
+
+    def passing(self, name):
+        entry = self.entries.get(self.components[name]["name"]) if name in self.components else None
+        return bool(entry) and entry[0] == "kind" and entry[1] in PASSING_KINDS
+
+    # Connect the cells, so that a buffer chain can be followed to its ends
+    def connect(self, layout, sizes):
+        self.net_drivers, self.net_loads, self.inputs, self.outputs = {}, {}, {}, {}
+        for net, use, pins in layout["nets"]:
+            if use != "SIGNAL":
+                continue
+            drivers, loads = [], []
+            for instance, pin in pins:
+                if instance == "PIN":
+                    loads.append(("port", pin, pin))
+                    continue
+                name = plain(instance)
+                master = self.components[name]["master"] if name in self.components else None
+                direction = sizes[master][3].get(pin, ["", ""])[0] if master in sizes else ""
+                if direction == "OUTPUT":
+                    drivers.append(("cell", name, pin))
+                    self.outputs.setdefault(name, []).append(net)
+                elif direction == "INPUT":
+                    loads.append(("cell", name, pin))
+                    self.inputs.setdefault(name, []).append(net)
+            if not drivers:
+                drivers = [load for load in loads if load[0] == "port"]
+                loads = [load for load in loads if load[0] != "port"]
+            self.net_drivers[net] = drivers
+            self.net_loads[net] = loads
+
+    # Units at the ends of the buffer chain through a pin's cell, backwards or
+    # forwards. A port or partition pin is named by its bus.
+    def chain_ends(self, start, forward):
+        found = {}
+        pending = [start]
+        seen = set()
+        while pending:
+            kind, name, pin = pending.pop()
+            if (kind, name, pin) in seen:
+                continue
+            seen.add((kind, name, pin))
+            if kind == "cell" and self.passing(name):
+                for net in (self.outputs if forward else self.inputs).get(name, []):
+                    pending.extend((self.net_loads if forward else self.net_drivers).get(net, []))
+                continue
+            bus = re.sub(r"\[.*", "", pin)
+            if kind == "port":
+                label = f"port {bus}"
+            elif self.components[name]["master"] in self.partition_masters:
+                label = f"{name} {bus}"
+            else:
+                label = self.label(name, "cell")
+            found[label] = found.get(label, 0) + 1
+        return found
+
+    # Name the three units that most ends reach
+    def most(self, found):
+        labels = sorted(found, key=lambda label: (-found[label], label))
+        more = f" and {len(labels) - 3} more" if len(labels) > 3 else ""
+        return ", ".join(labels[:3]) + more if labels else "none"
+
+    def place(self, name):
+        return name.rsplit("/", 1)[0]
+
+    def end_of(self, pin):
+        if pin["unit"] == "port":
+            return ("port", pin["pin"], pin["pin"])
+        return ("cell", *pin["pin"].rsplit("/", 1))
+
+    def check(self, layout):
+        die = layout["die"]
+        units = layout["units"]
+        if self.design != layout["design"]:
+            fail(f"{self.arguments.paths} lists {self.design}, but {self.arguments.def_file} holds {layout['design']}")
+        ports = {pin["name"] for pin in layout["pins"]}
+        pins = [pin for net in self.nets.values() for pin in net["pins"]] + \
+            [pin for timing_path in self.paths.values() for pin in timing_path["pins"]]
+        for pin in pins:
+            if pin["unit"] == "port":
+                if pin["pin"] not in ports:
+                    fail(f"{self.arguments.paths} names port {pin['pin']}, which {self.arguments.def_file} lacks")
+            elif self.place(pin["pin"]) not in self.components:
+                fail(f"{self.arguments.paths} names {pin['pin']}, whose cell {self.arguments.def_file} lacks")
+            x, y = pin["x"] * units, pin["y"] * units
+            if not (die[0] - units <= x <= die[2] + units and die[1] - units <= y <= die[3] + units):
+                fail(f"{pin['pin']} at ({pin['x']}, {pin['y']}) um lies outside the die")
+
+    # Put a label where it overlaps no earlier one
+    def label_box(self, canvas, text, x, y, style, font):
+        size = 12 * font
+        width = text_width(text, size) + 6 * font
+        height = size + 6 * font
+        for dx, dy in ((0, 0), (0, 1.2), (0, -1.2), (1.1, 0), (-1.1, 0), (0, 2.4), (0, -2.4), (1.1, 1.2),
+                       (-1.1, -1.2), (1.1, -1.2), (-1.1, 1.2), (0, 3.6), (0, -3.6)):
+            box = (x + dx * width - width / 2, y + dy * height - height / 2,
+                   x + dx * width + width / 2, y + dy * height + height / 2)
+            if not any(box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+                       for other in self.placed):
+                break
+        else:
+            box = (x - width / 2, y - height / 2, x + width / 2, y + height / 2)
+        self.placed.append(box)
+        canvas.box("label frame", (box[0] - font, box[1] - font, box[2] + font, box[3] + font))
+        canvas.box(style, box)
+        canvas.text("label text", text, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, size,
+                    halign="center", valign="middle", bold=0.5 * font)
+
+    def draw(self, canvas, layout, sizes, entries, partition_masters, font):
+        self.entries = entries
+        self.partition_masters = partition_masters
+        self.components = {plain(component["name"]): component for component in layout["components"]}
+        self.check(layout)
+        self.connect(layout, sizes)
+        units = layout["units"]
+
+        # Styles over the layout, in drawing order
+        canvas.style("halo", "#ffffff", "#ffffff")
+        canvas.style("net", NET_COLOR)
+        for rank in self.paths:
+            canvas.style(f"path {rank}", PATH_COLORS[(rank - 1) % len(PATH_COLORS)])
+        canvas.style("label frame", "#202020", "#202020")
+        canvas.style("net label", "#dce6f7", NET_COLOR)
+        for rank in self.paths:
+            canvas.style(f"path label {rank}", blend(PATH_COLORS[(rank - 1) % len(PATH_COLORS)], 0.25), "#000000")
+        canvas.style("label text", "#000000", "#000000")
+        self.placed = []
+
+        # Draw each net as lines from its driver to every load, and each path through its pins
+        lines = []
+        for rank, net in self.nets.items():
+            driver = next(pin for pin in net["pins"] if pin["role"] == "driver")
+            start = (driver["x"] * units, driver["y"] * units)
+            for pin in net["pins"]:
+                if pin["role"] == "load":
+                    lines.append(("net", [start, (pin["x"] * units, pin["y"] * units)], 2 * font, 6 * font))
+        for rank, timing_path in self.paths.items():
+            points = [(pin["x"] * units, pin["y"] * units) for pin in timing_path["pins"]]
+            lines.append((f"path {rank}", points, 2.5 * font, 6.5 * font))
+        for style, points, width, halo in lines:
+            canvas.line("halo", points, halo)
+            for x, y in (points[0], points[-1]):
+                canvas.box("halo", (x - halo, y - halo, x + halo, y + halo))
+        for style, points, width, halo in lines:
+            canvas.line(style, points, width)
+            for (x, y), size in ((points[0], 4.5 * font), (points[-1], 3 * font)):
+                canvas.box(style, (x - size, y - size, x + size, y + size))
+
+        # Number each path at its endpoint and each net halfway along its longest line
+        for rank, timing_path in sorted(self.paths.items(), reverse=True):
+            end = timing_path["pins"][-1]
+            self.label_box(canvas, f"P{rank}", end["x"] * units, end["y"] * units + 9 * font, f"path label {rank}", font)
+        for rank, net in self.nets.items():
+            driver = next(pin for pin in net["pins"] if pin["role"] == "driver")
+            far = max((pin for pin in net["pins"] if pin["role"] == "load"),
+                      key=lambda pin: abs(pin["x"] - driver["x"]) + abs(pin["y"] - driver["y"]), default=driver)
+            self.label_box(canvas, f"N{rank}", (driver["x"] + far["x"]) / 2 * units,
+                           (driver["y"] + far["y"]) / 2 * units, "net label", font)
+        say(f"drew {len(self.nets)} nets and {len(self.paths)} setup paths")
+
+    # Tabulate the nets or paths below the legend
+    def table(self, canvas, left, top, font, heading, header, rows, swatches):
+        size = 11 * font
+        gap = 14 * font
+        widths = [max(text_width(row[column], size) for row in [header] + rows) for column in range(len(header))]
+        available = (self.arguments.width - 16) * font - 30 * font
+        if sum(widths) + gap * (len(widths) - 1) > available:
+            shrink = available / (sum(widths) + gap * (len(widths) - 1))
+            size *= shrink
+            gap *= shrink
+            widths = [width * shrink for width in widths]
+        canvas.text("legend text", heading, left, top, 12 * font, valign="top", bold=0.4 * font)
+        y = top - 20 * font
+        for index, row in enumerate([header] + rows):
+            x = left + 30 * font
+            if index:
+                canvas.box(swatches[index - 1], (left, y - 10 * font, left + 22 * font, y))
+            for column, cell in enumerate(row):
+                canvas.text("legend text", cell, x, y - 5 * font, size, valign="middle",
+                            bold=0.4 * font if not index else 0)
+                x += widths[column] + gap
+            y -= 16 * font
+        return y - 8 * font
+
+    def tables(self, canvas, left, top, font):
+        rows = []
+        for rank, net in self.nets.items():
+            driver = next(pin for pin in net["pins"] if pin["role"] == "driver")
+            loads = [pin for pin in net["pins"] if pin["role"] == "load"]
+            source = self.end_of(driver)
+            ends = {}
+            for load in loads:
+                for label, count in self.chain_ends(self.end_of(load), True).items():
+                    ends[label] = ends.get(label, 0) + count
+            rows.append([f"N{rank}", f"{net['length']:.1f}", net["name"],
+                         f"{driver['pin']} ({self.label(self.place(driver['pin']), driver['unit'])})",
+                         str(len(loads)), self.most(self.chain_ends(source, False)), self.most(ends)])
+        header = ["", "routed um", "net", "driver (kind or unit)", "loads", "chain starts in", "chain ends in"]
+        top = self.table(canvas, left, top, font, "Longest signal nets, drawn as straight lines from the driver "
+                         "(large square) to each load, and the units at the ends of their buffer chains",
+                         header, rows, ["net"] * len(rows))
+        rows = []
+        for rank, timing_path in self.paths.items():
+            pins = timing_path["pins"]
+            span = sum(abs(b["x"] - a["x"]) + abs(b["y"] - a["y"]) for a, b in zip(pins, pins[1:]))
+            units = []
+            for pin in pins:
+                if pin["unit"] != "port" and self.passing(self.place(pin["pin"])):
+                    continue
+                label = self.label(self.place(pin["pin"]), pin["unit"])
+                if not units or units[-1] != label:
+                    units.append(label)
+            rows.append([f"P{rank}", f"{timing_path['slack']:+.1f}", str(len(pins)), f"{span:.1f}",
+                         timing_path["start"], timing_path["end"], " to ".join(units)])
+        header = ["", "slack ps", "pins", "pin to pin um", "startpoint", "endpoint", "units on the path"]
+        return self.table(canvas, left, top, font, "Worst core_clk setup paths at the slow corner, one for each "
+                          "endpoint, drawn through their pins from the startpoint (large square) to the endpoint",
+                          header, rows, [f"path {rank}" for rank in self.paths])
+
+    def notes(self, arguments):
+        return ["Nets are drawn as straight lines, not as routed. The supply straps and the M1 and M2 rails are not drawn.",
+                f"Cells are coloured by unit as in the floorplan picture, lightened. Logic without a hierarchical name "
+                f"takes the unit of the registers that it reaches within {REACH} logic levels.",
+                "A buffer chain is followed through repair, port, hold and change-list buffers to the first other "
+                "cell or port at each end.",
+                "Slack is timed by the layout tool on the extracted parasitics, with the level's layout constraints "
+                "and the slow corner's libraries.",
+                f"Drawn by flow/picture.py from {arguments.def_file} and {arguments.paths}"]
+
+
+def paths_picture(arguments):
+    block_picture(arguments, PathsOverlay(arguments))
 
 
 # Supply picture
@@ -1157,9 +1496,22 @@ def main():
     supply.add_argument("--voltages", required=True, help="folder of the sign-off IR run")
     supply.add_argument("--width", type=int, default=1600)
     supply.add_argument("--out", required=True)
+    paths = commands.add_parser("paths", help="floorplan picture with the longest nets and worst setup paths")
+    paths.add_argument("--def", dest="def_file", required=True)
+    paths.add_argument("--lefs", nargs="+", required=True)
+    paths.add_argument("--partition-def", help="layout of the partitions placed in this level")
+    paths.add_argument("--synthesized", required=True, help="synthesized netlist of the level")
+    paths.add_argument("--rtl", nargs="+", required=True, help="RTL sources of the level")
+    paths.add_argument("--paths", required=True, help="list of nets and paths from flow/net_paths.tcl")
+    paths.add_argument("--layout", required=True, help="layout database that the list was taken from")
+    paths.add_argument("--run", required=True, help="run or release that made the layout")
+    paths.add_argument("--width", type=int, default=1600)
+    paths.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if arguments.command == "block":
         block_picture(arguments)
+    elif arguments.command == "paths":
+        paths_picture(arguments)
     else:
         supply_picture(arguments)
 
