@@ -47,6 +47,9 @@ source $::env(KIT)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
+if {!$neighbour_repair} {
+  repair_limits_only
+}
 if {[llength [$block getTrackGrids]]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }

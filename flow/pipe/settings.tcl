@@ -40,9 +40,23 @@ set memory_clock_buffer BUFx16f_ASAP7_75t_R
 set memory_clock_levels 2
 set clock_buffer_reach 1.5
 
+# Repair scope
+# The placer's repair passes run at overflows of 0.3 and 0.18, while the
+# cells still stand spread. Here they pay: without them the partition's
+# routed estimate lost 7.5 ps of setup and gained 300 hold buffers.
+set placement_repair_overflow 1
+# Buffers against switching neighbours serve no sign-off check: it holds the
+# libraries' slew, capacitance and fanout limits and times no crosstalk.
+set neighbour_repair 0
+
 # Repair margins
 set setup_margin 20
-set hold_margin 15
+# Hold margin from measurement: on release 1.1's layouts (run r16, make
+# hold-margin) the flow's hold slack after routing read at most 5.5 ps above
+# the sign-off's on the endpoints within 50 ps of failing, 4.0 ps of it at
+# FF. Endpoints further out differ by up to 10.3 ps, about 4% of their long
+# arrivals, and hold repair never brings them near the margin.
+set hold_margin 6
 
 # Routing
 set signal_layers M2-M6

@@ -39,6 +39,14 @@ set place_density 0.6
 set tap_distance 25
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Unit regions, which guide global placement. The bus interface takes the
+# spine's west end up to the first event pins, and each event region reaches
+# this far past its pins.
+set bus_width 22.0
+set region_reach 4.0
+# A logic cell joins the region of the registers within this many levels
+set logic_depth 4
+
 # Scan chains by clock, none through a synchronizer
 set synchronizer_modules {sync_2ff reset_sync}
 set scan_chains {core_clk {16 17 18} fabric_clk {19}}
@@ -53,9 +61,25 @@ set memory_clock_buffer BUFx16f_ASAP7_75t_R
 set memory_clock_levels 2
 set clock_buffer_reach 1.5
 
+# Repair scope
+# The placer's repair passes run at overflows of 0.3 and 0.18, while the
+# cells still stand spread. At the top they added 3,765 buffers, of which
+# 2,239 stayed, all on nets under half their limits (run r16); at 0 the
+# netlist stays as synthesized until detailed placement repairs what the
+# placed design needs.
+set placement_repair_overflow 0
+# Buffers against switching neighbours serve no sign-off check: it holds the
+# libraries' slew, capacitance and fanout limits and times no crosstalk.
+set neighbour_repair 0
+
 # Repair margins
 set setup_margin 20
-set hold_margin 15
+# Hold margin from measurement: on release 1.1's layouts (run r16, make
+# hold-margin) the flow's hold slack after routing read at most 6.0 ps above
+# the sign-off's on the endpoints within 50 ps of failing, at FF. Endpoints
+# further out differ by up to 23.6 ps, about 4% of their long arrivals, and
+# hold repair never brings them near the margin.
+set hold_margin 6
 
 # Routing
 set signal_layers M2-M7
