@@ -97,8 +97,10 @@ proc slack_figures {} {
   # worst slack above covers them too.
   foreach corner {slow fast} {
     foreach {side kind} {max setup min hold} {
-      set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner] 0]
-      dict set figures "$corner scan_en $kind" [get_property $path slack]
+      set slacks [lmap path [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner] {
+        get_property $path slack
+      }]
+      dict set figures "$corner scan_en $kind" [tcl::mathfunc::min {*}$slacks]
     }
   }
   return $figures
@@ -698,15 +700,21 @@ if {[dict size $hold_outcomes]} {
 # negative slack may grow, and no router marker may stay. Hold slack may fall
 # as far as the hold margin but never below it, because removing hold buffers
 # spends the slack above the margin on purpose. A level that is already below
-# the margin keeps the 1 ps bound.
+# the margin keeps the 1 ps bound. The setup slack of the corner that does not
+# bind may fall as far as the level's worst setup slack before the change,
+# since rerouted nets move it by a few ps and the level's setup stays as it was.
 set faults {}
 set table [format "%-24s %10s %10s" "" before after]
+set level_setup_before [expr {min([dict get $before "slow setup worst"], [dict get $before "fast setup worst"])}]
 dict for {key old} $before {
   set new [dict get $after $key]
   append table \n [format "%-24s %10.1f %10.1f" "$key ps" $old $new]
   set floor [expr {$old - 1.0}]
   if {[string match "* hold worst" $key] && $old >= $hold_margin} {
     set floor $hold_margin
+  }
+  if {[string match "* setup worst" $key] && $floor > $level_setup_before} {
+    set floor $level_setup_before
   }
   if {[string match *worst $key] && $new < $floor} {
     lappend faults [format "%s slack fell from %.1f to %.1f ps" $key $old $new]

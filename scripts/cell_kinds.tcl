@@ -462,8 +462,20 @@ if {[regexp {not found|does nothing} $sdc_messages]} {
   fail "$::env(SDC) names objects that $top lacks"
 }
 read_spef $level_dir/$::env(STAGE).spef
+
+# The path of least slack among those that the timer gives, one per clock group
+proc least_slack {paths} {
+  set least ""
+  foreach path $paths {
+    if {$least eq "" || [get_property $path slack] < [get_property $least slack]} {
+      set least $path
+    }
+  }
+  return $least
+}
+
 foreach corner {slow fast} {
-  set path [lindex [find_timing_paths -path_delay min -corner $corner] 0]
+  set path [least_slack [find_timing_paths -path_delay min -corner $corner]]
   if {$path eq ""} {
     fail "no hold path at the $corner corner"
   }
@@ -548,7 +560,7 @@ set results {}
 dict for {name inst} $holds {
   set best ""
   foreach corner {slow fast} {
-    set path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner] 0]
+    set path [least_slack [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner]]
     if {$path eq ""} {
       continue
     }
