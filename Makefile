@@ -130,13 +130,15 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 endef
 
-# Scripts that every stage may source
+# Scripts that every stage may source, and those that one stage sources
 SHARED_FLOW = flow/open.tcl flow/checks.tcl flow/reports.tcl flow/ports.tcl flow/memory_grid.tcl
+detail_place_SOURCES = flow/scan_enable_tree.tcl
+cts_SOURCES = flow/scan_order.tcl
 
 # stage_rules LEVEL STAGE
 define stage_rules
 $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).sha: $(BUILD)/$(1)/$($(2)_AFTER).sha FORCE
-	$$(call stamp,flow/$(2).tcl $$(SHARED_FLOW) $$(LAYOUT_HOOKS) tools/tools.mk $$(filter-out $$(GENERATED),$$(wildcard flow/$(1)/*)) $(BUILD)/$(1)/$($(2)_AFTER).sha,$$($(1)_LIBS) $$($(1)_FAST_LIBS) $$(DONT_USE))
+	$$(call stamp,flow/$(2).tcl $$($(2)_SOURCES) $$(SHARED_FLOW) $$(LAYOUT_HOOKS) tools/tools.mk $$(filter-out $$(GENERATED),$$(wildcard flow/$(1)/*)) $(BUILD)/$(1)/$($(2)_AFTER).sha,$$($(1)_LIBS) $$($(1)_FAST_LIBS) $$(DONT_USE))
 
 $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).odb: $(BUILD)/$(1)/$($(2)_NUMBER)_$(2).sha | $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),1_synth.v,$($(2)_AFTER).odb)
 	@echo "$(2) of $$($(1)_TOP)"
@@ -342,10 +344,13 @@ pipe-equivalence: $(BUILD)/pipe/7_detail_place.odb
 pipe-equivalence-final: $(BUILD)/pipe/$(FINAL).odb
 	@$(call run_equivalence,voq_pipe,$(BUILD)/pipe/$(FINAL).v,$(BUILD)/pipe/stages,$(BUILD)/pipe/equivalence_final,$(pipe_RTL))
 
-# Floorplan and scan check, and its failure on a turned memory
+# Floorplan and scan check, and its failure on a turned memory. The chains
+# are ordered again behind the clock tree, so the check takes the finished
+# layout, and CI, which stops at placement, the placed one.
+CHECK_STAGE ?= $(FINAL)
 .PHONY: pipe-check-floorplan check-floorplan-fails
-pipe-check-floorplan: $(BUILD)/pipe/7_detail_place.odb
-	scripts/check_floorplan pipe $(BUILD)/pipe/2_floorplan.def $(BUILD)/pipe/7_detail_place.def
+pipe-check-floorplan: $(BUILD)/pipe/$(CHECK_STAGE).odb
+	scripts/check_floorplan pipe $(BUILD)/pipe/2_floorplan.def $(BUILD)/pipe/$(CHECK_STAGE).def
 
 check-floorplan-fails: $(BUILD)/pipe/7_detail_place.odb
 	@mkdir -p $(BUILD)/pipe/check_fails
@@ -363,8 +368,8 @@ check-floorplan-fails: $(BUILD)/pipe/7_detail_place.odb
 	@echo "the check failed on the turned memory and the stray pin, as it should"
 
 .PHONY: top-check-floorplan
-top-check-floorplan: $(BUILD)/top/7_detail_place.odb
-	LEFS="$(top_LEFS)" scripts/check_floorplan top $(BUILD)/top/2_floorplan.def $(BUILD)/top/7_detail_place.def
+top-check-floorplan: $(BUILD)/top/$(CHECK_STAGE).odb
+	LEFS="$(top_LEFS)" scripts/check_floorplan top $(BUILD)/top/2_floorplan.def $(BUILD)/top/$(CHECK_STAGE).def
 
 # Flat timing across both levels in both modes, with insertion and skew
 FLAT_VIEWS = TOP_NETLIST=$(BUILD)/top/$(FINAL).v TOP_SPEF=$(BUILD)/top/$(FINAL).spef \
@@ -429,7 +434,8 @@ slvt-share-fails: $(BUILD)/pipe/final.def $(BUILD)/top/final.def
 .PHONY: ci-pipe-place ci-equivalence ci-floorplan-check
 ci-pipe-place: $(BUILD)/pipe/7_detail_place.odb
 ci-equivalence: pipe-equivalence
-ci-floorplan-check: pipe-check-floorplan check-floorplan-fails
+ci-floorplan-check: $(BUILD)/pipe/7_detail_place.odb check-floorplan-fails
+	scripts/check_floorplan pipe $(BUILD)/pipe/2_floorplan.def $(BUILD)/pipe/7_detail_place.def
 
 # Bump sources: the committed file follows the grid and says so when it changes
 .PHONY: top-bumps

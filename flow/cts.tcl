@@ -209,6 +209,8 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+source flow/scan_order.tcl
+
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

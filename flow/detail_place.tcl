@@ -6,7 +6,11 @@ source flow/reports.tcl
 # Buffer every port, so that no port meets logic, a memory or a partition directly
 buffer_ports -buffer_cell $port_buffer
 
-# Repair slews, loads and the scan enable tree, then setup
+# Build the scan enable tree where the level has one
+source flow/scan_enable_tree.tcl
+
+# Repair slews and loads, the scan enable of a level without a tree among
+# them, then setup
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

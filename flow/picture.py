@@ -297,8 +297,8 @@ PALETTE = ["#edc948", "#bcbd22", "#59a14f", "#76b7b2", "#b07aa1", "#ff9da7", "#1
 MACRO_COLORS = ["#e15759", "#f28e2b", "#d37295", "#b6992d"]
 PIN_COLORS = ["#1f77b4", "#d62728", "#2ca02c", "#9467bd", "#8c564b", "#e377c2", "#17becf", "#bcbd22",
               "#ff7f0e", "#6b6ecf", "#393b79", "#637939"]
-KIND_COLORS = {"clock_tree": "#000000", "hold": "#a8a8a8", "port": "#c9a66b", "repair": "#6e6e6e",
-               "change": "#d62728", "tie": "#d2d2d2"}
+KIND_COLORS = {"clock_tree": "#000000", "scan_enable": "#1f9e89", "hold": "#a8a8a8", "port": "#c9a66b",
+               "repair": "#6e6e6e", "change": "#d62728", "tie": "#d2d2d2"}
 OTHER_COLOR = "#ff00ff"
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL|FILL|TAP)", re.IGNORECASE)
 
@@ -366,7 +366,8 @@ UNITS = {
 SERVING = ("memory wrappers", "reset and clock cells")
 
 # Added cells, with the kinds and names of scripts/cell_kinds.tcl
-FLOW_KINDS = [("clock_tree", "clock tree buffers and inverters"), ("hold", "hold buffers"),
+FLOW_KINDS = [("clock_tree", "clock tree buffers and inverters"), ("scan_enable", "scan enable tree buffers"),
+              ("hold", "hold buffers"),
               ("port", "port buffers"), ("repair", "repair buffers"), ("change", "change-list buffers"),
               ("tie", "tie cells")]
 
@@ -483,6 +484,8 @@ def flow_kind(component, leaf, inserted, drives_clock):
         return None
     if buffer and drives_clock and re.match(r"(clkbuf_|memory_clock_buffer_)", leaf):
         return "clock_tree"
+    if master.startswith("BUF") and re.fullmatch(r"scan_enable_(port_buffer|(group|trunk|branch)_\d+)", leaf):
+        return "scan_enable"
     if master.startswith("BUF") and re.fullmatch(r"hold\d+", leaf):
         return "hold"
     if master.startswith("BUF") and re.fullmatch(r"(input|output)\d+", leaf):
@@ -931,7 +934,7 @@ def count_lines(arguments, layout, cells, entries, connected, counts):
 NET_COLOR = "#0a2f8f"
 PATH_COLORS = ["#d7191c", "#7b3294", "#e66101", "#008837", "#c51b7d", "#2c7bb6", "#8c510a", "#01665e",
                "#4d4d4d", "#b2182b"]
-PASSING_KINDS = ("repair", "port", "hold", "change")
+PASSING_KINDS = ("repair", "port", "hold", "change", "scan_enable")
 
 # Cell fills are lightened this far towards white, so that the lines stand out
 FADE = 0.5

@@ -110,6 +110,7 @@ set kinds {
   other_flop     "master DFF*"
   clock_gate     "master ICG*"
   clock_tree     "clkbuf_* or memory_clock_buffer_*, buffer or inverter driving a CLOCK net"
+  scan_enable    "scan_enable_* buffer of the designed scan enable tree"
   hold           "hold* buffer from hold repair"
   port           "input* or output* buffer from port buffering"
   repair         "rebuffer*, split*, wire*, max_cap*, load_slew*, max_length* buffer or inverter"
@@ -123,7 +124,8 @@ set kinds {
 }
 set labels {
   logic "logic" remapped "logic remapped by setup repair" scan_flop "scan flops" other_flop "other flops"
-  clock_gate "clock gates" clock_tree "clock tree buffers and inverters" hold "hold buffers"
+  clock_gate "clock gates" clock_tree "clock tree buffers and inverters" scan_enable "scan enable tree buffers"
+  hold "hold buffers"
   port "port buffers" repair "repair buffers" change "change-list buffers" tap "tap cells" tie "tie cells" fill "fill and decap cells"
   physical "other physical cells" memory "memories" partition "partitions"
 }
@@ -167,6 +169,9 @@ foreach inst [$block getInsts] {
   if {[string match DFF* $cell]} {lappend matches other_flop}
   if {[string match ICG* $cell]} {lappend matches clock_gate}
   if {$inserted && $buffer && $clock_net && [regexp {^(clkbuf_|memory_clock_buffer_)} $leaf]} {lappend matches clock_tree}
+  if {$inserted && [string match BUF* $cell] && [regexp {^scan_enable_(port_buffer|(group|trunk|branch)_\d+)$} $leaf]} {
+    lappend matches scan_enable
+  }
   if {$inserted && [string match BUF* $cell] && [regexp {^hold\d+$} $leaf]} {lappend matches hold}
   if {$inserted && [string match BUF* $cell] && [regexp {^(input|output)\d+$} $leaf]} {lappend matches port}
   if {$inserted && $buffer && [regexp {^(rebuffer|split|wire|max_cap|load_slew|max_length)\d+$} $leaf]} {
@@ -1267,6 +1272,7 @@ set power_groups {
   "port buffers"                            {port}
   "repair buffers"                          {repair}
   "change-list buffers"                     {change}
+  "scan enable tree buffers"                {scan_enable}
   "tap, tie, fill and other cells"          {tap tie fill physical}
   "partitions"                              {partition}
 }

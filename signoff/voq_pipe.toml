@@ -7,6 +7,13 @@ synth = "build/pipe/1_synth.v"
 def = "build/pipe/final.def"
 gds = "build/pipe/final.gds"
 
+# The change list under eco/ works on the finished layout: it may add, remove
+# or resize buffers and nothing else
+[frozen]
+start = "build/pipe/11_finish.def"
+keep = ["ports", "logic", "clock_tree", "pins", "outline"]
+reason = "the engineering change stage after the finished layout"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]

@@ -30,6 +30,13 @@ set port_buffer BUFx2_ASAP7_75t_R
 set synchronizer_modules {sync_2ff reset_sync}
 set scan_chains {core_clk {0 1 2} fabric_clk {3}}
 
+# Scan chain order
+# A link whose capture leaf is clocked later than its launch leaf, by more
+# than the allowance in ps at the fast corner, costs this many um of link
+# length for each ps beyond it.
+set scan_order_skew_allowance 2.0
+set scan_order_lateness_cost 4.0
+
 # Clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R

@@ -51,6 +51,33 @@ set logic_depth 4
 set synchronizer_modules {sync_2ff reset_sync}
 set scan_chains {core_clk {16 17 18} fabric_clk {19}}
 
+# Scan chain order
+# A link whose capture leaf is clocked later than its launch leaf, by more
+# than the allowance in ps at the fast corner, costs this many um of link
+# length for each ps beyond it.
+set scan_order_skew_allowance 2.0
+set scan_order_lateness_cost 4.0
+
+# Scan enable tree
+# A group buffer drives at most 44 scan enable pins within a 20 um square. At
+# SS a pin takes up to 1.2 fF and the wire 0.17 fF/um, so a group loads its
+# BUFx12f with about 75 fF at most, where the buffer's slew is near 100 ps.
+# That is a third of the kit's 320 ps slew limit and a fifth of its 369 fF
+# capacitance limit. A trunk buffer drives at most 12 group buffers (2.2 fF
+# each) within a 48 um square. It takes the signal from another trunk buffer
+# at most 60 um away, because a single net along the 190 um spine would reach
+# close to 200 ps of slew in its wire alone. The stage stops where a pin of
+# the tree is over half the kit's slew limit on estimated wires.
+set scan_tree_group_buffer BUFx12f_ASAP7_75t_R
+set scan_tree_group_size 44
+set scan_tree_group_box 20.0
+set scan_tree_trunk_buffer BUFx12f_ASAP7_75t_R
+set scan_tree_trunk_size 12
+set scan_tree_trunk_box 48.0
+set scan_tree_trunk_reach 60.0
+set scan_tree_branch_buffer BUFx4_ASAP7_75t_R
+set scan_tree_slew_target 160
+
 # Clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
