@@ -82,10 +82,20 @@ proc samples_other_clock {inst} {
 }
 
 # A chain still ends on a flip-flop that samples its own clock, so that no
-# crossing reaches the scan-out port, and that has a synchronous reset, so
-# that the port is known after reset.
+# crossing reaches the scan-out port, and that has a synchronous reset and no
+# clock gate before it, so that reset reaches it and the port is known after
+# reset. A gate that is off during reset holds its registers' old value.
 proc can_end_chain {inst} {
-  expr {[string match {*$_SDFF*} [$inst getName]] && ![samples_other_clock $inst]}
+  if {![string match {*$_SDFF*} [$inst getName]] || [samples_other_clock $inst]} {
+    return 0
+  }
+  foreach net [clock_path [[$inst findITerm CLK] getNet]] {
+    set driver [driving_pin $net]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Early and late rising clock at the fast corner
