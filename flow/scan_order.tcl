@@ -298,6 +298,22 @@ proc buffers_before {net} {
   list $buffers $driver
 }
 
+# Remove the buffers and inverters that a net left without loads fed, back
+# along their inputs
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && ![load_count $net] && ![llength [$net getBTerms]]} {
+    set driver [driving_pin $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # Trace a stitched chain: the net into its first scan input, its flip-flops,
 # the buffers on its links, and the pin that takes its last output to the port
 proc trace_chain {chain} {
@@ -325,11 +341,15 @@ proc trace_chain {chain} {
     lappend members [$next getInst]
   }
 
-  # Walk back from the output port through the buffers that serve it alone
+  # Walk back from the output port through the buffers that serve it alone.
+  # An inverter stops the walk, so that the pin found sees the chain's own
+  # level; the path behind it may hold a pair of inverters that repair shared
+  # with other loads.
   set sink [$block findBTerm "scan_out\[$chain\]"]
   while 1 {
     set driver [driving_pin [$sink getNet]]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [load_count [$sink getNet]] != 1} {
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [is_inverter [$driver getInst]] ||
+        [load_count [$sink getNet]] != 1} {
       break
     }
     set sink [[$driver getInst] findITerm A]
@@ -434,8 +454,10 @@ foreach {clock chains} $scan_chains {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    set old_net [$sink getNet]
     $sink disconnect
     $sink connect $previous
+    drop_unloaded $old_net
 
     set reordered [link_figures $members $reordered]
     puts $table "chain $chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
