@@ -8,5 +8,10 @@
 #   repair setup|hold|design    with the level's margins
 #   remove_hold_buffers         those that no path needs, with the level's hold margin
 
+# Repair hold where the extracted wires leave a path below the margin. The
+# routing stage repairs on the port budgets of estimated wires, whose
+# reference register can lie 10 ps off the one of the extracted wires.
+repair hold
+
 # Remove the hold buffers whose paths keep the hold margin without them
 remove_hold_buffers

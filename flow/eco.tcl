@@ -1,5 +1,9 @@
 # Engineering change on the finished layout
 
+set layout_parasitics [file rootname $::env(IN)].spef
+if {![file exists $layout_parasitics]} {
+  error "no parasitics $layout_parasitics beside the layout"
+}
 source flow/open.tcl
 source flow/reports.tcl
 

@@ -91,11 +91,12 @@ foreach mode $modes {
 }
 
 # Open the layout as the change stage does, and time it on its own parasitics
-source flow/open.tcl
 set spef [file rootname $::env(IN)].spef
 if {![file isfile $spef]} {
   fail "$spef is missing"
 }
+set layout_parasitics $spef
+source flow/open.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }

@@ -58,11 +58,12 @@ set neighbour_repair 0
 
 # Repair margins
 set setup_margin 20
-# Hold margin from measurement: on release 1.1's layouts (run r16, make
-# hold-margin) the flow's hold slack after routing read at most 5.5 ps above
-# the sign-off's on the endpoints within 50 ps of failing, 4.0 ps of it at
-# FF. Endpoints further out differ by up to 10.3 ps, about 4% of their long
-# arrivals, and hold repair never brings them near the margin.
+# Hold margin from measurement (make hold-margin): on the endpoints within
+# 50 ps of failing the flow's hold slack after routing read at most 5.5 ps
+# above the sign-off's on release 1.1's layouts (run r16), and at most 3.6 ps
+# on release 1.2's (run r20), once the change stage took the port budgets from
+# the extracted wires. Endpoints further out differ by up to 10 ps, about 4%
+# of their long arrivals, and hold repair never brings them near the margin.
 set hold_margin 6
 
 # Routing

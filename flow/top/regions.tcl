@@ -205,10 +205,9 @@ unit_region bus $core_west $spine_south [expr {$core_west + $bus_width}] $spine_
 # ends.
 unit_region pools [expr {$core_west + $bus_width}] $spine_south $table_west_edge $spine_north
 
-# Status table and merge between the memories, whose pins face each other,
-# reaching down the channel between the southern partitions for room
-unit_region tables $gap_west [expr {[$core yMin] / double($dbu)}] $gap_east $spine_north
+# Status table and merge between the memories, whose pins face each other
+unit_region tables $gap_west $spine_south $gap_east $spine_north
 
-# Packer under the flow-status pins, from the middle of the spine to the
-# north edge
-unit_region packer $gap_west $spine_middle $gap_east $core_north
+# Packer under the flow-status pins: its 256-bit cell goes to them, while a
+# status of a few bits comes up the channel from the table
+unit_region packer $gap_west [expr {$core_north - $packer_reach}] $gap_east $core_north

@@ -40,10 +40,11 @@ set tap_distance 25
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Unit regions, which guide global placement. The bus interface takes the
-# spine's west end up to the first event pins, and each event region reaches
-# this far past its pins.
+# spine's west end up to the first event pins, each event region reaches this
+# far past its pins, and the packer stands this far below the north edge.
 set bus_width 22.0
 set region_reach 4.0
+set packer_reach 40.0
 # A logic cell joins the region of the registers within this many levels
 set logic_depth 4
 
@@ -101,11 +102,12 @@ set neighbour_repair 0
 
 # Repair margins
 set setup_margin 20
-# Hold margin from measurement: on release 1.1's layouts (run r16, make
-# hold-margin) the flow's hold slack after routing read at most 6.0 ps above
-# the sign-off's on the endpoints within 50 ps of failing, at FF. Endpoints
-# further out differ by up to 23.6 ps, about 4% of their long arrivals, and
-# hold repair never brings them near the margin.
+# Hold margin from measurement (make hold-margin): on the endpoints within
+# 50 ps of failing the flow's hold slack after routing read at most 6.0 ps
+# above the sign-off's on release 1.1's layouts (run r16), and at most 3.3 ps
+# on release 1.2's (run r20), once the change stage took the port budgets from
+# the extracted wires. Endpoints further out differ by up to 23 ps, about 4%
+# of their long arrivals, and hold repair never brings them near the margin.
 set hold_margin 6
 
 # Routing
