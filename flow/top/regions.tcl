@@ -201,7 +201,7 @@ unit_region bus $core_west $spine_south [expr {$core_west + $bus_width}] $spine_
 # western partitions' pool pins, with the bridge's core copy of their limits.
 # The memories narrow the spine to a few microns above and below them, so
 # every bus that crosses them costs tracks there: only the eastern
-# partitions' pool and event ports cross, each once and registered at both
+# partitions' own ports cross, each once and registered at both
 # ends.
 unit_region pools [expr {$core_west + $bus_width}] $spine_south $table_west_edge $spine_north
 
