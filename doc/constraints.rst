@@ -79,7 +79,8 @@ Timing exceptions
 -----------------
 
 The table lists every exception of the sign-off files, with the endpoints
-that it covers in the sign-off runs of record (runs r14), and what backs it.
+that it covers in the sign-off runs of record (runs r14 and r20, which
+agree), and what backs it.
 The sign-off command counts an endpoint once for each exception and mode that
 covers it, which gives its figure of excepted endpoints.
 

@@ -83,8 +83,8 @@ In shift both clocks run at 100 MHz from the tester, ``test_mode`` is held at
 ``scan_en``, the scan inputs and both clocks from one timing generator, with
 ``scan_en`` and the scan inputs settled within 4 ns of the shift edge. They
 may change from that edge on. Inside the block ``scan_en`` reaches the scan
-flip-flops 121 to 1,128 ps after its pin at SS (66 to 562 ps at FF), which
-leaves more than 4.5 ns of the shift period. The constraints document
+flip-flops 158 to 1,032 ps after its pin at SS (83 to 535 ps at FF, run r20),
+which leaves more than 4.5 ns of the shift period. The constraints document
 (Hawkbit-VOQ constraints) gives the budgets of every port in both modes.
 
 Hand-off views

@@ -45,19 +45,20 @@ scale the power, confirms this (see Flow's solver below).
 ================================ ============== ============== ==============
 Power in the virus run           Partition      Top            Block
 ================================ ============== ============== ==============
-cells                            7.57 mW        7.11 mW        37.39 mW
+cells                            7.47 mW        6.64 mW        36.50 mW
 register files                   82.63 mW       19.03 mW       349.55 mW
-partitions                                      360.80 mW
-total                            90.20 mW       386.94 mW      386.94 mW
+partitions                                      360.39 mW
+total                            90.10 mW       386.05 mW      386.05 mW
+total in release 1.1 (run r14)   90.20 mW       386.94 mW      386.94 mW
 total in release 1.0 (run r12)   89.97 mW       384.89 mW      384.89 mW
 ================================ ============== ============== ==============
 
 Each 128x64 register file counts 5.52 mW from Liberty and 4.0 mW from the
 specification, and the 32x46 counts 4.97 mW and 1.5 mW. The figures are
-those of the sign-off runs of record of release 1.1 (run r14), both of which
-passed. The virus run of release 1.1 adds 0.23 mW in each partition and
-1.12 mW in the top's own cells, because the register files' placeholder
-power counts accesses, which were already at their highest.
+those of the sign-off runs of record of release 1.2 (run r20), both of which
+passed. Release 1.2 removed most of the buffers that the flow had added, and
+its cells draw 0.10 mW less in each partition and 0.48 mW less in the top's
+own cells than in release 1.1 (Hawkbit-VOQ timing report, and run r20).
 
 Results
 -------
@@ -69,49 +70,51 @@ of the two levels lie in different places.
 =============== ========= ========= ========= ========= ========= ========= =========
 VDD             Limit     Sign-off  Limit     Sign-off  Sign-off  Flow      Flow
                 at 1.0    at 1.0    at 1.25   at 1.25   at 1.25,  at 1.0    at 1.25
-                                                        run r12
+                                                        run r14
 =============== ========= ========= ========= ========= ========= ========= =========
-partition       0.6%      0.440%    0.75%     0.550%    0.550%    0.645%    0.807%
-top             1.8%      1.379%    2.25%     1.723%    1.714%    1.705%    2.131%
-both            2.4%      1.819%    3%        2.273%    2.264%    2.350%    2.938%
+partition       0.6%      0.440%    0.75%     0.550%    0.550%    0.522%    0.653%
+top             1.8%      1.375%    2.25%     1.719%    1.723%    1.935%    2.418%
+both            2.4%      1.815%    3%        2.269%    2.273%    2.457%    3.071%
 =============== ========= ========= ========= ========= ========= ========= =========
 
 =============== ========= ========= ========= ========= ========= ========= =========
 VSS             Limit     Sign-off  Limit     Sign-off  Sign-off  Flow      Flow
                 at 1.0    at 1.0    at 1.25   at 1.25   at 1.25,  at 1.0    at 1.25
-                                                        run r12
+                                                        run r14
 =============== ========= ========= ========= ========= ========= ========= =========
-partition       0.6%      0.431%    0.75%     0.538%    0.538%    0.638%    0.797%
-top             1.8%      1.359%    2.25%     1.699%    1.684%    1.685%    2.107%
-both            2.4%      1.790%    3%        2.237%    2.223%    2.323%    2.904%
+partition       0.6%      0.431%    0.75%     0.539%    0.538%    0.515%    0.643%
+top             1.8%      1.350%    2.25%     1.688%    1.699%    1.679%    2.099%
+both            2.4%      1.781%    3%        2.227%    2.237%    2.194%    2.742%
 =============== ========= ========= ========= ========= ========= ========= =========
 
-The sign-off columns are those of run r14, beside run r12's at 1.25 times. At
-1.25 times the virus power the block's drop is 2.273% on VDD and 2.237% on
-VSS, which leaves 0.73 and 0.76 points of the 3% limit. The partition's worst
-spot is the profile memory (3.08 mV on VDD at (54.7, 36.9) um), with the
-cells west of state bank 4 near (85.5, 32.1) um 0.3 mV behind; its layout
-and drop are those of release 1.0. The top's worst spot on VDD is the node of
-``u_pipe3`` (9.65 mV, 9.60 mV in run r12). On VSS it is now the spine between
-the two status-table memories, at ``u_status_merge.g_bank[1].u_bank`` near
-(128.1, 114.5) um (9.51 mV), with the node of ``u_pipe0`` 0.05 mV behind
-(9.46 mV, the worst of run r12 at 9.43 mV). Hot spots below says why the
-spine's spot was not changed.
+The sign-off columns are those of run r20, beside run r14's at 1.25 times. At
+1.25 times the virus power the block's drop is 2.269% on VDD and 2.227% on
+VSS, which leaves 0.73 and 0.77 points of the 3% limit. The partition's worst
+spot is the profile memory (3.08 mV on VDD at (54.7, 36.9) um), as in
+releases 1.0 and 1.1, with repair buffers near (45.2, 19.7) um 0.5 mV behind.
+The top's worst spots are the nodes of the partitions, which the path from
+the bumps to their pins sets: ``u_pipe3`` on VDD (9.63 mV, 9.65 mV in run
+r14) and ``u_pipe0`` on VSS (9.45 mV, 9.46 mV). The spine's VSS spot between
+the status-table memories, the top's worst in run r14 (9.51 mV), reads
+9.32 mV. The flow's columns are its own solver's screen at an assumed
+activity (see Flow's solver below); on VDD at 1.25 times it reads above 3%,
+at the packer's cells in the channel between pipes 2 and 3, where the
+virus run's activity gives 9.02 mV (Release 1.2's placement below).
 
 Memory power at the specification's figures
 -------------------------------------------
 
 With the specification's figures alone, without the Liberty placeholder, a
-partition draws 7.57 + 8 x 4.0 + 1.5 = 41.07 mW, and the block 4 x 41.07 +
-7.11 + 2 x 4.0 = 179.39 mW (run r14). Taking the drop in proportion to the
+partition draws 7.47 + 8 x 4.0 + 1.5 = 40.97 mW, and the block 4 x 40.97 +
+6.64 + 2 x 4.0 = 178.50 mW (run r20). Taking the drop in proportion to the
 power, which scales the register files' share by their lower figure, gives:
 
 =============== =================== ===================
 Level           VDD at 1.0, 1.25    VSS at 1.0, 1.25
 =============== =================== ===================
 partition       0.200%, 0.250%      0.196%, 0.245%
-top             0.639%, 0.799%      0.630%, 0.788%
-both            0.839%, 1.049%      0.826%, 1.033%
+top             0.636%, 0.795%      0.624%, 0.780%
+both            0.836%, 1.045%      0.820%, 1.025%
 =============== =================== ===================
 
 These are estimates, not solver runs. The drop at a spot does not scale
@@ -131,9 +134,9 @@ level:
 
 .. code-block:: text
 
-   make pipe-ir top-ir PARTITION_MW=90.200
+   make pipe-ir top-ir PARTITION_MW=90.098
    rm build/pipe/reports/ir_power.txt
-   make pipe-ir top-ir PARTITION_MW=90.200 IR_SCALE=1.25
+   make pipe-ir top-ir PARTITION_MW=90.098 IR_SCALE=1.25
 
 ``IR_SCALE`` multiplies the power of every instance, cells, register files and
 partitions alike, and the log, ``reports/ir_power.txt`` and
@@ -141,14 +144,14 @@ partitions alike, and the log, ``reports/ir_power.txt`` and
 its layout or scripts change, so you must remove its ``ir_power.txt`` before
 you run it at another scale.
 ``PARTITION_MW`` is the partition's power at the virus power. The scale
-applies to it too, so at 1.25 each partition draws 112.75 mW. Without
+applies to it too, so at 1.25 each partition draws 112.62 mW. Without
 ``PARTITION_MW``, the top takes the partition's own flow estimate at scale 1
 from the partition's report.
 
 The flow's solver does not use the virus run. It puts every cell at a
 switching activity of 0.2 and the register files at the specification's
-figures, so the partition draws 43.40 mW (9.90 mW in cells) and the top's own
-logic 22.62 mW (14.62 mW in cells). Its cells therefore draw more than in the
+figures, so the partition draws 43.27 mW (9.77 mW in cells) and the top's own
+logic 21.61 mW (13.61 mW in cells, run r20). Its cells therefore draw more than in the
 virus run and its register files less. Its figures are a screen for layout
 changes, not the measure of the limit.
 
@@ -166,6 +169,15 @@ partition the row of cells beside ``memory_clock_buffer_6`` at (86.5, 32.1) um
 (11.93 mV in run r14, 11.99 mV near (121.9, 182.2) um in run r12). The partition's flow figure
 of 0.645% is above its 0.6% share, but only on the estimated activity. At
 the virus activity the same spot draws less and the sign-off figure is 0.440%.
+
+On the layouts of run r20 the partition's flow figure falls to 0.522%, with
+its hold buffers, and the top's rises to 1.935% on VDD at 1.0 and 2.418% at
+1.25 times (16.93 mV), at the packer's registers near (122.7, 184.4) um,
+which now stand together at the top of the channel between pipes 2 and 3.
+The sum of the two levels' flow figures on VDD at 1.25 times is then 3.071%,
+above the limit on the flow's assumed activity alone. The sign-off at the
+virus activity reads 9.02 mV there, and 2.269% over both levels at 1.25
+times.
 
 Hot spots
 ---------
@@ -284,6 +296,44 @@ The top's worst setup and hold slack went from +45.8 and +17.3 ps (run r12)
 to +37.2 and +17.5 ps (run r14). That change comes from the rebuilt layout,
 not from the grid, which is unchanged.
 
+Release 1.2's placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 placed the top's units anew from the data flow and removed most
+of the buffers that the flow had added, with the grid unchanged. The spots
+were compared node by node between the sign-off runs r14 and r20, each as the
+worst node within 5 um of the point (10 um for the two areas of the spine's
+west half, 3 um for the profile memory):
+
+================================ ========= ========= ========= =========
+Spot                             VDD, r14  VDD, r20  VSS, r14  VSS, r20
+================================ ========= ========= ========= =========
+partition, profile memory        3.08 mV   3.08 mV   3.02 mV   3.02 mV
+top, node of ``u_pipe3``         9.65 mV   9.63 mV   6.28 mV   6.26 mV
+top, node of ``u_pipe0``         6.36 mV   6.35 mV   9.46 mV   9.45 mV
+top, spine between the status    3.77 mV   4.29 mV   9.51 mV   9.32 mV
+memories, (128.1, 114.5) um
+top, packer in the channel       8.82 mV   9.02 mV   4.97 mV   4.58 mV
+between pipes 2 and 3,
+(123.2, 167.1) um
+top, bus interface, (10, 99) um  3.70 mV   3.41 mV   5.07 mV   5.40 mV
+top, pools, (60, 99) um          4.52 mV   4.37 mV   5.91 mV   5.96 mV
+================================ ========= ========= ========= =========
+
+The new placement made one spot worse: the packer, whose cells now stand
+together at the top of the channel between pipes 2 and 3 under the
+flow-status pins, raised the VDD drop there by 0.20 mV. It was not cleared.
+It stays 0.61 mV below the top's worst VDD node, the pins of ``u_pipe3``,
+whose drop the path from the bumps sets, so clearing it cannot lower the
+level's figure, and the flow's own screen, which puts every cell at an
+activity of 0.2, is the only measure that ranks it first (Flow's solver
+above). Denser M5 and M6 straps over the top of that channel, or a taller
+packer region, are the changes to make if its drop must fall. Every other
+spot of the table moved by 0.52 mV or less, and the top's worst drop fell on
+both rails. The top's worst setup and hold slack went from +37.2 and +17.5 ps
+(run r14) to +60.2 and +7.3 ps (run r20), from the new placement and the
+6 ps hold margin, not from the grid.
+
 The records leave some figures out. Slack before the clock-buffer move of run
 r04 was not recorded at either level, nor the slack on the placed top right
 after the grid change of run r02. Run r02 gives the level's worst drop, not
@@ -296,7 +346,7 @@ Pictures
 
 ``make pipe-ir-picture top-ir-picture`` draws both rails' drop over the
 straps from the last sign-off IR run, and the pictures are kept as
-``runs/pipe_ir_drop.png`` and ``runs/top_ir_drop.png``, drawn from run r14.
+``runs/pipe_ir_drop.png`` and ``runs/top_ir_drop.png``, drawn from run r20.
 They show the drop at the virus power. At 1.25 times every value is 1.25 times larger.
 
 .. figure:: ../runs/pipe_ir_drop.png

@@ -1,6 +1,95 @@
 Hawkbit-VOQ release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that the table of releases names. It recovers the area and power of the
+buffers that the flow added. In release 1.1 a third of the top's placed cells
+were such buffers (6,905 repair and 2,562 hold buffers among 28,722 cells),
+and the partition had 1,206 hold buffers among 15,068. The RTL, the testbench,
+the reference model and the testbench's runs are those of release 1.1, and
+the outline is that of RTL freeze.
+
+What changed:
+
+- The cells-by-kind report (``make cell-kinds``) sorts every repair buffer by
+  the repair and stage that made it, the net it serves and its use of the
+  Liberty limits, and splits each level's power at the virus activity by
+  kind. On release 1.1's layouts it showed that 4,094 of the top's repair
+  buffers came from the global-route stage's repair against switching
+  neighbours and 2,239 from the repair passes of timing-driven global
+  placement, all on nets under half their limits (run r16).
+- The top's repair is set from what the sign-off checks. No step buffers
+  against switching neighbours, which no sign-off check asks for, at either
+  level, and the top's global placement runs without its repair passes. The
+  partition keeps them, since without them it lost setup slack (run r17).
+- The top's units are placed from the data flow by regions that guide global
+  placement: the bus interface by the AHB-Lite pins, the pool counters beside
+  it facing the western partitions' pool pins, the status table and merge
+  between their memories, the packer under the flow-status pins and each
+  partition's event skid buffers at its event pins (``flow/top/regions.tcl``,
+  runs r17 and r20, and the specification's Floorplan).
+- The scan chains are ordered again by clock leaf after the clock tree is
+  built, so that a link's flip-flops share a leaf or lie on near leaves that
+  clock the capture no later than the launch. Hold buffers on scan links fell
+  from 712 to 3 in the partition and from 1,993 to 5 at the top.
+- The top's ``scan_en`` reaches its registers through a designed tree (128
+  buffers, 158 to 501 ps at SS) in place of repair's chain (731 buffers, up to
+  1,347 ps), and feeds each partition on a branch of the tree.
+- The hold margin is 6 ps at both levels (15 ps before), from a measurement of
+  the flow's hold slack after routing against the sign-off's (``make
+  hold-margin``, runs r16 and r20). The change stage takes the port budgets
+  from the extracted wires, as the sign-off does, repairs hold, and then
+  removes every hold buffer whose paths keep the margin without it.
+
+========================================= ================== ==================
+Target                                    Release 1.2        Release 1.1
+========================================= ================== ==================
+setup at SS, partition / top / flat       +53.4 / +60.2 /    +46.5 / +37.2 /
+                                          +46.1 ps           +32.0 ps
+hold at FF, partition / top / flat        +6.4 / +7.3 /      +14.5 / +17.5 /
+                                          +8.8 ps            +16.1 ps
+insertion and skew, ``core_clk``, flat    392.1 ps, 48.7 ps  414.6 ps, 67.9 ps
+placed cells, partition / top / block     14,203 / 20,431 /  15,068 / 28,722 /
+                                          77,243             88,994
+top repair and hold buffers               1,026 and 56       6,905 and 2,562
+partition hold buffers                    330                1,206
+power at virus activity, top's own cells  25.66 mW           26.14 mW
+power at virus activity, block            386.05 mW          386.94 mW
+static IR at 1.25 times virus power       VDD 2.27%,         VDD 2.27%,
+                                          VSS 2.23%          VSS 2.24%
+SLVT share, block                         3.5%               2.3%
+throughput, latency                       4.0, 13 cycles     4.0, 13 cycles
+========================================= ================== ==================
+
+The figures of release 1.2 are those of the sign-off runs of record (run
+r20). Run r18 signed off an earlier layout of this release, whose table and
+packer regions spread those units down and up the middle channels; run r19
+rebuilt it byte for byte and was stopped. The release run (run r21) rebuilt
+both levels in a fresh checkout of commit 05d4f2e with an empty build folder:
+``make signoff SIGNOFF_FLAGS=--release`` ended in SIGNOFF PASS at both levels with nothing open (``voq_pipe`` 30 passed,
+``voq_engine`` 32 passed), every own check passing, the record equal to run
+r20's figures (19 of 19 items at both levels) and the layouts of run r20
+byte for byte. ``make handoff``
+then wrote the views and checked them against flat timing.
+
+Known weaknesses of release 1.2, beyond those of the releases below that
+still hold:
+
+- The top's data-flow placement takes 9.5% more wire than the same flow
+  without regions (run r17). The eastern partitions reach the pools over
+  about 100 um, because the status-table memories narrow the spine to a few
+  microns and a pool unit split about them failed global routing.
+- The top's own power fell by 0.48 mW alone. Its added buffers draw 1.01 mW
+  less, but the logic and registers that now drive their wires draw 0.48 mW
+  more.
+- The packer's VDD drop at the top of the channel between pipes 2 and 3 rose
+  from 8.82 to 9.02 mV, below the top's worst of 9.63 mV, and was not
+  cleared.
+- The hold buffers that the partition's 0 ps minimum input delay demands stay
+  (323 of its 330).
+
 Release 1.1
 -----------
 

@@ -491,20 +491,21 @@ The plan now takes the measured sizes in place of the estimate:
 ========= ========== ============ ======== ================
 Level     Estimate   Synthesized  Placed   Sign-off ceiling
 ========= ========== ============ ======== ================
-partition 24,000     12,196       15,068   48,000
-top       18,000     17,722       28,722   36,000
-block     114,000    66,506       88,994
+partition 24,000     12,196       14,203   48,000
+top       18,000     17,694       20,431   36,000
+block     114,000    66,478       77,243
 ========= ========== ============ ======== ================
 
-The placed figures are those of the layouts of run r14, without fill, decap
-and tap cells. The partition's layout is the same as in run r12. Placement adds
-buffers for the clock tree, hold, ports and repair (2,338 in a partition,
-10,865 at the top), and tie cells. The scan swap replaces flip-flops one for
-one and adds none. By ``make cell-kinds`` in run r14, the top's 28,722 placed
-cells are 13,830 logic cells, 3,838 flip-flops, 52 clock gates, 10,865
-buffers and 137 tie cells. Of the buffers, 6,905 come from repair, 2,562 from
-hold repair, 1,018 from port buffering, 376 belong to the clock tree and 4 come
-from the change list.
+The placed figures are those of the layouts of run r20 (release 1.2),
+without fill, decap and tap cells. Placement adds buffers for the clock
+tree, hold, ports and repair (1,476 in a partition, 2,612 at the top), and
+tie cells. The scan swap replaces flip-flops one for one and adds none. By
+``make cell-kinds`` in run r20, the top's 20,431 placed cells are 13,791
+logic cells, 3,838 flip-flops, 52 clock gates, 2,612 buffers and 138 tie
+cells. Of the buffers, 1,038 come from port buffering, 1,026 from repair,
+365 belong to the clock tree, 127 to the scan enable tree and 56 come from
+hold repair. Release 1.1's top had 28,722 placed cells, 10,865 of them
+buffers (run r14).
 
 The partition estimate allowed about twice the logic that its units need. The
 VOQ state is held in the nine memories. Of the logic around them, a quarter is
@@ -540,6 +541,19 @@ and ``fabric_clk`` sit. Flow-status cells and ``core_clk`` use the north edge
 through the channel between pipes 2 and 3. The two status-table memories stand
 upright at the middle of the spine. Channels are at most 12 um wide. The top
 routes on M1 to M7; M8 and M9 carry power from a bump array at 50 um pitch.
+
+The top's units stand in the spine by their data flow. The AHB-Lite
+registers and the fabric side of the configuration bridge stand at the west
+end, by their pins. The pool counters, with the bridge's core copy of their
+limits, fill the spine from there to the first status-table memory, facing
+the western partitions' pool pins. The status table and its merge stand
+between the two memories, whose pins face each other, and the packer stands
+in the channel between pipes 2 and 3, under the flow-status pins. Each
+partition's event skid buffers stand at its event pins. The memories leave
+only a few microns of the spine above and below them, so every bus that
+crosses them costs scarce tracks: only the eastern partitions' own ports
+cross (events, pool deltas and full bits, configuration and profile writes),
+each registered at both ends.
 
 Partition ports
 ~~~~~~~~~~~~~~~

@@ -93,16 +93,19 @@ the command:
   least 85% of the first draw and 70% of the second must make a run fail or
   hang.
 
-In run r14 the twelve runs took 22.1 s on the RTL in the partition's run and
-20.8 s in the top's, every run passed on the synthesized and final netlists
-from all four starts, and coverage reached 99.1% of lines and 98.4% of
-branches in the partition and 99.5% and 98.7% at the top.
+In run r20 (release 1.2) the twelve runs took 22.5 s on the RTL in the
+partition's run and 21.7 s in the top's, every run passed on the synthesized
+and final netlists from all four starts, and coverage reached 99.1% of lines
+and 98.4% of branches in the partition and 99.5% and 98.7% at the top, as in
+run r14 (release 1.1).
 
 Mutants
 -------
 
 The mutant check of the sign-off runs of record of release 1.1 (run r14)
-gave these results, the same draws and survivors as in release 1.0:
+gave these results, the same draws and survivors as in release 1.0, and
+release 1.2's (run r20) gave them again, since neither the RTL nor the
+testbench changed:
 
 ========== ======================= ======================= =========
 Level      All modules             Control logic           Survivors

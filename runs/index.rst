@@ -38,6 +38,18 @@ r14  voq_engine   sign-off     4655547           +37.2        0          +17.5  
 r14  flat         flat timing  4655547           +32.0 / +161 0          +16.1      n/a       n/a   n/a
 r15  voq_pipe     release      71f7d8e           +46.5        0          +14.5      0         0     109.3 x 73.4
 r15  voq_engine   release      71f7d8e           +37.2        0          +17.5      0         0     240.2 x 198.7
+r16  both         causes       layouts of r14    n/a          n/a        n/a        n/a       n/a   n/a
+r17  voq_engine   route        trial west        +44.4 / n/a  0          +7.0       0         0     240.2 x 198.7
+r17  voq_engine   route        no regions        +38.9 / n/a  0          +7.9       0         0     240.2 x 198.7
+r18  voq_pipe     sign-off     a8cc3e4           +53.0        0          +5.0       0         0     109.3 x 73.4
+r18  voq_engine   sign-off     a8cc3e4           +55.6        0          +7.8       0         0     240.2 x 198.7
+r18  flat         flat timing  a8cc3e4           +46.1 / +204 0          +7.0       n/a       n/a   n/a
+r19  both         release *    c203483           n/a          n/a        n/a        n/a       n/a   n/a
+r20  voq_pipe     sign-off     aca26a4           +53.4        0          +6.4       0         0     109.3 x 73.4
+r20  voq_engine   sign-off     aca26a4           +60.2        0          +7.3       0         0     240.2 x 198.7
+r20  flat         flat timing  aca26a4           +46.1 / +249 0          +8.8       n/a       n/a   n/a
+r21  voq_pipe     release      05d4f2e           +53.4        0          +6.4       0         0     109.3 x 73.4
+r21  voq_engine   release      05d4f2e           +60.2        0          +7.3       0         0     240.2 x 198.7
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
@@ -48,8 +60,12 @@ their slack is the sign-off command's (setup at SS, hold at FF, the top on the
 partition's views), the overflow column gives the sign-off router checker's
 markers (starred where they were not overflow but keepout faults), and DRC is
 the kit's deck. ``runs/signoff.csv`` holds the figures of the last recorded
-run of each level, written by ``signoff run --record``. Runs r13 and r15 are ``make
+run of each level, written by ``signoff run --record``. Runs r13, r15 and r21 are ``make
 signoff`` with the release bars in a fresh checkout, then ``make handoff``.
+Run r16 measured release 1.1's layouts and rebuilt nothing. Run r17's rows are
+the flow's own report of two of its placement trials (its record gives all
+of them). Run r19 (starred) rebuilt run r18's layouts byte for byte in a
+fresh checkout and was stopped before the end of its sign-off.
 
 Releases are listed by commit, with the runs that give their figures, in
 ``runs/releases.rst``.

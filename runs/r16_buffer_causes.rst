@@ -58,12 +58,12 @@ Power by kind
 The sign-off's per-instance power at the virus activity, sorted by the same
 kinds, in mW:
 
-========== ======== =========== ========= ===== ==== ==== ====== ========
-Level      Memories Clock tree  Registers Logic Hold Port Repair Total
-========== ======== =========== ========= ===== ==== ==== ====== ========
-voq_pipe   82.631   1.703       3.904     0.977 0.141 0.094 0.750 90.200
-voq_engine 19.029   1.668       2.982     0.628 0.193 0.252 1.390 26.142
-========== ======== =========== ========= ===== ==== ==== ====== ========
+========== ======== =========== ========= ===== ===== ===== ====== ========
+Level      Memories Clock tree  Registers Logic Hold  Port  Repair Total
+========== ======== =========== ========= ===== ===== ===== ====== ========
+voq_pipe   82.631   1.703       3.904     0.977 0.141 0.094 0.750  90.200
+voq_engine 19.029   1.668       2.982     0.628 0.193 0.252 1.390  26.142
+========== ======== =========== ========= ===== ===== ===== ====== ========
 
 The top's own row leaves out its four partitions (4 x 90.200 mW), which its
 sign-off adds for 386.943 mW. The memory figures add the specification's
