@@ -4,7 +4,7 @@ Hawkbit-VOQ release notes
 Release 1.2
 -----------
 
-Release 1.2 is the commit that the table of releases names. It recovers the area and power of the
+Release 1.2 is commit b4f1349. It recovers the area and power of the
 buffers that the flow added. In release 1.1 a third of the top's placed cells
 were such buffers (6,905 repair and 2,562 hold buffers among 28,722 cells),
 and the partition had 1,206 hold buffers among 15,068. The RTL, the testbench,

@@ -13,6 +13,8 @@ Release Commit   Sign-off runs of record       Release run
                                                byte for byte)
 1.1     f192445  r14 (commit 4655547)          r15 (fresh checkout of 71f7d8e, layouts of
                                                r14 byte for byte)
+1.2     b4f1349  r20 (commit aca26a4)          r21 (fresh checkout of 05d4f2e, layouts of
+                                               r20 byte for byte)
 ======= ======== ============================= ============================================
 
 Release 1.0's commit is 846e8da with one line added to the README, and every
@@ -20,5 +22,8 @@ commit between 1cf3cc0 and it changes documents, run records and the flat
 timing script's handling of a broken input (run r13). Every commit between
 71f7d8e and release 1.1's commit changes documents, run records and the
 hand-off manifest's labels (run r15), and the commit after it adds the
-release's row to this table. The release notes (Hawkbit-VOQ release notes)
+release's row to this table. Every commit between 05d4f2e and release 1.2's
+commit changes documents and run records (run r21); the hand-off was made at
+051c620. Run r18 signed off an earlier layout of release 1.2, which runs r19
+and r20 replaced. The release notes (Hawkbit-VOQ release notes)
 describe each release.

@@ -58,7 +58,7 @@ own targets for the buffers that the flow adds, counted by `make cell-kinds`.
 
 ## Status
 
-This is release 1.2 (release notes `doc/release.rst`,
+This is release 1.2, commit b4f1349 (release notes `doc/release.rst`,
 releases by commit in `runs/releases.rst`). It recovers the area and power of
 the buffers that the flow added: the top's repairs are set from what the
 sign-off checks, its units are placed from the data flow, the scan chains are
