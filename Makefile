@@ -132,6 +132,7 @@ endef
 
 # Scripts that every stage may source, and those that one stage sources
 SHARED_FLOW = flow/open.tcl flow/checks.tcl flow/reports.tcl flow/ports.tcl flow/memory_grid.tcl
+scan_stitch_SOURCES = flow/spare_cells.tcl flow/spare_mix.tcl
 detail_place_SOURCES = flow/scan_enable_tree.tcl
 cts_SOURCES = flow/scan_order.tcl
 

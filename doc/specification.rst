@@ -609,3 +609,75 @@ spine ports on ``fabric_clk``         both         750 ps
 The spine budgets leave 400 ps (500 ps on ``fabric_clk``) for the partition's
 own flip-flop and wire to its pin, and the rest for the channel and the spine
 flip-flop.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late change of
+function can be made in the metal and via layers alone. A change connects
+the inputs and outputs of free spares to the design's nets and leaves every
+cell where it stands.
+
+The spares stand in groups. Each group has its own tie cells, and every input
+of a free spare sits on the group's low tie (``TIELOx1``). The high tie
+(``TIEHIx1``) has its output open, for a change that needs a constant 1, and
+every gate output is open. All spares are RVT, like most of the design's
+cells, at the drive strengths below.
+
+=============== ========================= =========== =========== =======================================
+Type            Cell                      Coverage    Change      Use
+                                          group       group
+=============== ========================= =========== =========== =======================================
+flip-flop       ``SDFHx1_ASAP7_75t_R``    1           2           a new register, in its clock's chain
+inverter        ``INVx2_ASAP7_75t_R``     1           3           polarity, select of a multiplexer
+NAND2           ``NAND2x1_ASAP7_75t_R``   1           3           AND and OR trees
+NOR2            ``NOR2x1_ASAP7_75t_R``    1           3           AND and OR trees
+AOI22           ``AOI22x1_ASAP7_75t_R``   1           2           and-or terms, AOI21 with one input high
+OAI22           ``OAI22x1_ASAP7_75t_R``   1           2           or-and terms, OAI21 with one input low
+XOR2            ``XOR2x2_ASAP7_75t_R``    1           2           comparison, parity
+multiplexer     ``AO22x1_ASAP7_75t_R``    1           1           two-input multiplexer with an inverter
+buffer          ``BUFx2_ASAP7_75t_R``     1           1           a short net
+buffer          ``BUFx4_ASAP7_75t_R``     1           1           a long net or a larger load
+tie cells       ``TIELOx1``, ``TIEHIx1``  1 each      1 each      inputs of the free spares, constants
+=============== ========================= =========== =========== =======================================
+
+The kit has no two-input multiplexer cell, so an AO22 with a spare inverter
+on one select serves. ``XOR2x2`` is taken over ``XOR2x1`` because it is the
+smaller of the two. A coverage group covers 5.50 um2 and a change group
+10.26 um2, ties included.
+
+The spare flip-flops are scan flip-flops clocked from the clock tree. They
+are placed before the tree is built, take ``scan_en`` from its distribution
+and stand in their clock's scan chains like every other register. Only their
+data input is tied. A change therefore connects a data input and an output,
+and nothing on the clock. A spare flip-flop whose clock was tied would need a
+new clock connection in metal, an unbalanced sink next to the 6 ps hold
+margin, which no hold buffer could then repair.
+
+Groups stand first at the units where late changes are likeliest, at the
+register of each unit that has the most of the unit's registers within 8 um.
+In the partition these are the decide stage, with two change groups (one at
+``voq_wred`` and one at ``voq_admission``), the result queue and the event
+queue. At the top they are the AHB-Lite registers (on ``fabric_clk``), the
+configuration bridge, the status merge and the packer. Two change groups over
+the decide stage hold 32 gates, enough for a change of about 30, such as an
+8-bit comparison that feeds the admission decision. Coverage groups on
+``core_clk`` then fill the standard-cell area until every point of it lies
+within 27 um of a group. Each one must reach the point farthest from every
+group, and of the places that do, it takes the one that brings the most of
+the area still out of reach within reach. This leaves no point of either
+level more than about 30 um from a free cell of each type once the group's
+own width and legalization are counted. A regular grid would put groups over
+the partitions at the top, where no top cell can stand, and leave the 12 um
+channels and the strips along the die edge without one.
+
+The flow places the spares after global placement and before the chains are
+stitched (``flow/spare_cells.tcl``), and keeps them out of repair and
+resizing by its own lists: the gates and ties from their creation, and the
+flip-flops from the clock tree stage on, once the tree builder and the chain
+order have connected them. The change stage removes only hold buffers, so it
+never takes a spare.
+
+``make spare-cells`` lists each level's groups with their cells and places,
+and for each spare type the largest distance from any point of the
+standard-cell area to the nearest free cell of that type.

@@ -211,6 +211,14 @@ global_connect
 
 source flow/scan_order.tcl
 
+# Keep the spare flip-flops out of repair from here on. Earlier the tree
+# builder and the chain order had to connect them.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -87,6 +87,9 @@ proc samples_other_clock {inst} {
   return 0
 }
 
+# Add the spare cells, so that their flip-flops join the chains
+source flow/spare_cells.tcl
+
 # Group the scan flip-flops by clock
 set domains {}
 foreach inst [$block getInsts] {

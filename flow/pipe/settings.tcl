@@ -56,6 +56,23 @@ set placement_repair_overflow 1
 # libraries' slew, capacitance and fanout limits and times no crosstalk.
 set neighbour_repair 0
 
+# Spare cells
+# Groups at the units where late changes are likeliest, each on the clock of
+# most of the unit's registers, then coverage groups on core_clk until every
+# point of the standard-cell area lies within the reach. The reach leaves
+# 3 um below the plan's 30 um for the width of a group and legalization.
+set spare_unit_groups {
+  decide u_wred.* {} change
+  decide u_admission.* u_admission.u_results.* change
+  results u_admission.u_results.* {} coverage
+  events u_watermark.u_events.* {} coverage
+}
+set spare_default_clock core_clk
+set spare_reach 27
+# The partition's logic reaches the die edge at its pins, so no strip along
+# the edge is left out.
+set spare_edge_strip 0.0
+
 # Repair margins
 set setup_margin 20
 # Hold margin from measurement (make hold-margin): on the endpoints within

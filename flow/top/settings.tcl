@@ -100,6 +100,24 @@ set placement_repair_overflow 0
 # libraries' slew, capacitance and fanout limits and times no crosstalk.
 set neighbour_repair 0
 
+# Spare cells
+# Groups at the units where late changes are likeliest, each on the clock of
+# most of the unit's registers, then coverage groups on core_clk until every
+# point of the standard-cell area lies within the reach. The reach leaves
+# 3 um below the plan's 30 um for the width of a group and legalization.
+set spare_unit_groups {
+  registers u_ahb_regs.* {} coverage
+  bridge u_cfg_bridge.* {} coverage
+  packer u_fs_packer.* {} coverage
+  merge u_status_merge.* {} coverage
+}
+set spare_default_clock core_clk
+set spare_reach 27
+# The strip between the partitions' keep-outs and the die edge holds no cell
+# of the top, and a spare flip-flop there drew the clock tree out to the
+# corners.
+set spare_edge_strip $edge_channel
+
 # Repair margins
 set setup_margin 20
 # Hold margin from measurement (make hold-margin): on the endpoints within
