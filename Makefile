@@ -431,6 +431,65 @@ slvt-share-fails: $(BUILD)/pipe/final.def $(BUILD)/top/final.def
 	@grep -q "FAIL voq_pipe: SLVT share" $(BUILD)/pipe/slvt_fails/check.log
 	@echo "the check failed on the swapped partition, as it should"
 
+# Spare cells of each level: groups, free cells and the distance to them
+.PHONY: spare-cells spare-cells-fails
+spare_cells_run = LEFS="$($(1)_LEFS)" LAYOUT_SESSION="$(layout_session)" scripts/spare_cells $(1) $(2) $(3) $(4)
+
+spare_cells_level = $(call spare_cells_run,$(1),$(BUILD)/$(1)/final.def,$(BUILD)/$(1)/reports/spare_groups.txt, \
+  $(BUILD)/$(1)/reports/spare_cells.txt)
+
+spare-cells: $(BUILD)/pipe/final.def $(BUILD)/top/final.def
+	@status=0; \
+	$(call spare_cells_level,pipe) || status=1; \
+	$(call spare_cells_level,top) || status=1; \
+	exit $$status
+
+# The report on broken copies of the partition must fail: a group removed,
+# every group removed, a spare input without a net, a spare resized, a
+# missing layout, and a group list with a line cut short or left out. A spare
+# gate that a change took must pass as used.
+SPARE_FAILS = $(BUILD)/pipe/spare_fails
+SPARE_GROUPS = $(BUILD)/pipe/reports/spare_groups.txt
+
+# spare_case CASE,SCRIPT,SETTINGS: a broken copy of the partition
+spare_case = LEFS="$(pipe_LEFS)" DEF=$(BUILD)/pipe/final.def OUT=$(SPARE_FAILS)/$(1).def $(3) \
+  $(layout_session) tests/cases/spare_$(2).tcl > $(SPARE_FAILS)/$(1)_made.log 2>&1 && test -s $(SPARE_FAILS)/$(1).def
+
+# spare_fails_check CASE,WHAT,FAILURE,DEF,GROUPS: the report on the case's
+# copy, or on DEF and GROUPS where given, must fail and print FAILURE
+define spare_fails_check
+	@echo "spare cells of voq_pipe with $(2)"
+	@if $(call spare_cells_run,pipe,$(or $(4),$(SPARE_FAILS)/$(1).def),$(or $(5),$(SPARE_GROUPS)),$(SPARE_FAILS)/$(1)_report.txt) \
+	    > $(SPARE_FAILS)/$(1).log; then \
+	  cat $(SPARE_FAILS)/$(1).log; echo "the report passed $(2)"; exit 1; \
+	fi
+	@grep -m 1 "^FAIL $(3)" $(SPARE_FAILS)/$(1).log || { \
+	  grep "^FAIL" $(SPARE_FAILS)/$(1).log; echo "the report failed $(2) but not with FAIL $(3)"; exit 1; }
+endef
+
+spare-cells-fails: $(BUILD)/pipe/final.def
+	@mkdir -p $(SPARE_FAILS)
+	@rm -f $(SPARE_FAILS)/*.def $(SPARE_FAILS)/*.txt
+	@$(call spare_case,removed_group,removed_group,GROUP=spare_04)
+	$(call spare_fails_check,removed_group,group spare_04 removed,BUFx4_ASAP7_75t_R largest distance [0-9.]* um is over 30 um)
+	@$(call spare_case,removed_all,removed_group,GROUP=spare_*)
+	$(call spare_fails_check,removed_all,every group removed,no spare cell in)
+	@$(call spare_case,open_input,open_input,CELL=spare_02_nand2x1_0 PIN=A)
+	$(call spare_fails_check,open_input,an open spare input,spare_02_nand2x1_0 input A has no net)
+	@$(call spare_case,resized,resized,CELL=spare_03_invx2_0 MASTER=INVx3_ASAP7_75t_R)
+	$(call spare_fails_check,resized,a resized spare,group spare_03 lacks INVx2_ASAP7_75t_R: spare_03_invx2_0 is INVx3_ASAP7_75t_R)
+	$(call spare_fails_check,missing,a missing layout,$(SPARE_FAILS)/missing.def can't be read)
+	@tclsh tests/cases/spare_bad_groups.tcl cut $(SPARE_GROUPS) $(SPARE_FAILS)/cut_groups.txt 4
+	$(call spare_fails_check,cut_groups,a group list cut short,$(SPARE_FAILS)/cut_groups.txt line 4 can't be parsed,$(BUILD)/pipe/final.def,$(SPARE_FAILS)/cut_groups.txt)
+	@tclsh tests/cases/spare_bad_groups.tcl drop $(SPARE_GROUPS) $(SPARE_FAILS)/dropped_groups.txt 4
+	$(call spare_fails_check,dropped_groups,a group left out of the list,spare_02_[a-z0-9_]* belongs to no group,$(BUILD)/pipe/final.def,$(SPARE_FAILS)/dropped_groups.txt)
+	@$(call spare_case,used,used,CELL=spare_00_nand2x1_0 NET=cfg_wen)
+	@echo "spare cells of voq_pipe with a spare gate taken by a change"
+	@$(call spare_cells_run,pipe,$(SPARE_FAILS)/used.def,$(SPARE_GROUPS),$(SPARE_FAILS)/used_report.txt) > $(SPARE_FAILS)/used.log \
+	  || { cat $(SPARE_FAILS)/used.log; echo "the report failed a spare that a change took"; exit 1; }
+	@grep -E "^  spare_00_nand2x1_0 .* used$$" $(SPARE_FAILS)/used_report.txt
+	@echo "the report failed on each broken partition and counted the taken spare used, as it should"
+
 # Continuous integration
 .PHONY: ci-pipe-place ci-equivalence ci-floorplan-check
 ci-pipe-place: $(BUILD)/pipe/7_detail_place.odb

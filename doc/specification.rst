@@ -622,29 +622,31 @@ The spares stand in groups. Each group has its own tie cells, and every input
 of a free spare sits on the group's low tie (``TIELOx1``). The high tie
 (``TIEHIx1``) has its output open, for a change that needs a constant 1, and
 every gate output is open. All spares are RVT, like most of the design's
-cells, at the drive strengths below.
+cells.
 
-=============== ========================= =========== =========== =======================================
-Type            Cell                      Coverage    Change      Use
-                                          group       group
-=============== ========================= =========== =========== =======================================
-flip-flop       ``SDFHx1_ASAP7_75t_R``    1           2           a new register, in its clock's chain
-inverter        ``INVx2_ASAP7_75t_R``     1           3           polarity, select of a multiplexer
-NAND2           ``NAND2x1_ASAP7_75t_R``   1           3           AND and OR trees
-NOR2            ``NOR2x1_ASAP7_75t_R``    1           3           AND and OR trees
-AOI22           ``AOI22x1_ASAP7_75t_R``   1           2           and-or terms, AOI21 with one input high
-OAI22           ``OAI22x1_ASAP7_75t_R``   1           2           or-and terms, OAI21 with one input low
-XOR2            ``XOR2x2_ASAP7_75t_R``    1           2           comparison, parity
-multiplexer     ``AO22x1_ASAP7_75t_R``    1           1           two-input multiplexer with an inverter
-buffer          ``BUFx2_ASAP7_75t_R``     1           1           a short net
-buffer          ``BUFx4_ASAP7_75t_R``     1           1           a long net or a larger load
-tie cells       ``TIELOx1``, ``TIEHIx1``  1 each      1 each      inputs of the free spares, constants
-=============== ========================= =========== =========== =======================================
+=============== ========================= ======== ======== ======== ==========================================
+Type            Cell                      Coverage Change   Edge     Use
+=============== ========================= ======== ======== ======== ==========================================
+flip-flop       ``SDFHx1_ASAP7_75t_R``    2        4                 a new register, in its clock's chain
+inverter        ``INVx2_ASAP7_75t_R``     2        6        1        polarity, select of a multiplexer
+NAND2           ``NAND2x1_ASAP7_75t_R``   2        6        1        AND and OR trees
+NOR2            ``NOR2x1_ASAP7_75t_R``    2        6        1        AND and OR trees
+AOI22           ``AOI22x1_ASAP7_75t_R``   2        4        1        and-or terms, AOI21 with one input high
+OAI22           ``OAI22x1_ASAP7_75t_R``   2        4        1        or-and terms, OAI21 with one input low
+XOR2            ``XOR2x2_ASAP7_75t_R``    2        4        1        comparison, parity
+multiplexer     ``AO22x1_ASAP7_75t_R``    2        2        1        two-input multiplexer with an inverter
+buffer          ``BUFx2_ASAP7_75t_R``     1        2        1        a short net
+buffer          ``BUFx4_ASAP7_75t_R``     1        2        1        a long net or a larger load
+tie cells       ``TIELOx1``, ``TIEHIx1``  1 each   1 each   1 each   inputs of the free spares, constants
+area                                      2.62 um2 5.37 um2 1.08 um2
+=============== ========================= ======== ======== ======== ==========================================
 
 The kit has no two-input multiplexer cell, so an AO22 with a spare inverter
 on one select serves. ``XOR2x2`` is taken over ``XOR2x1`` because it is the
-smaller of the two. A coverage group covers 5.50 um2 and a change group
-10.26 um2, ties included.
+narrower of the two. A change group holds 32 gates besides its buffers, so
+the two change groups over the decide stage take a change of about 30 gates,
+such as an 8-bit comparison that feeds the admission decision, with room for
+a second attempt.
 
 The spare flip-flops are scan flip-flops clocked from the clock tree. They
 are placed before the tree is built, take ``scan_en`` from its distribution
@@ -659,24 +661,33 @@ register of each unit that has the most of the unit's registers within 8 um.
 In the partition these are the decide stage, with two change groups (one at
 ``voq_wred`` and one at ``voq_admission``), the result queue and the event
 queue. At the top they are the AHB-Lite registers (on ``fabric_clk``), the
-configuration bridge, the status merge and the packer. Two change groups over
-the decide stage hold 32 gates, enough for a change of about 30, such as an
-8-bit comparison that feeds the admission decision. Coverage groups on
+configuration bridge, the status merge and the packer. Coverage groups on
 ``core_clk`` then fill the standard-cell area until every point of it lies
 within 27 um of a group. Each one must reach the point farthest from every
 group, and of the places that do, it takes the one that brings the most of
-the area still out of reach within reach. This leaves no point of either
-level more than about 30 um from a free cell of each type once the group's
-own width and legalization are counted. A regular grid would put groups over
-the partitions at the top, where no top cell can stand, and leave the 12 um
-channels and the strips along the die edge without one.
+the area still out of reach within reach. With the group's own width and
+legalization counted, this leaves no point more than about 30 um from a free
+cell of each type. A regular grid would put groups over the partitions at
+the top, where no top cell can stand, and would leave the 12 um channels
+without one.
+
+The top's strip between the partitions' keep-outs and the die edge, 3.4 um
+wide, holds the packer's and the AHB-Lite registers' cells near the channel
+and the spine, and nothing elsewhere. It gets edge groups, without
+flip-flops, until it too lies within 27 um of a group. A flip-flop there is
+up to about 100 um from the nearest one, at the die's corners. Coverage
+groups with flip-flops in the strip drew the top's clock tree out to the
+corners: the tree's latest arrival rose by 48 ps and the change stage kept
+355 more hold buffers.
 
 The flow places the spares after global placement and before the chains are
 stitched (``flow/spare_cells.tcl``), and keeps them out of repair and
 resizing by its own lists: the gates and ties from their creation, and the
 flip-flops from the clock tree stage on, once the tree builder and the chain
 order have connected them. The change stage removes only hold buffers, so it
-never takes a spare.
+never takes a spare. The sign-off's structure check needs no entry for
+them: a free spare's output has no net, so it drives no constant, and its
+inputs are tie outputs, not ports.
 
 ``make spare-cells`` lists each level's groups with their cells and places,
 and for each spare type the largest distance from any point of the

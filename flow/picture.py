@@ -298,7 +298,7 @@ MACRO_COLORS = ["#e15759", "#f28e2b", "#d37295", "#b6992d"]
 PIN_COLORS = ["#1f77b4", "#d62728", "#2ca02c", "#9467bd", "#8c564b", "#e377c2", "#17becf", "#bcbd22",
               "#ff7f0e", "#6b6ecf", "#393b79", "#637939"]
 KIND_COLORS = {"clock_tree": "#000000", "scan_enable": "#1f9e89", "hold": "#a8a8a8", "port": "#c9a66b",
-               "repair": "#6e6e6e", "change": "#d62728", "tie": "#d2d2d2"}
+               "repair": "#6e6e6e", "change": "#d62728", "tie": "#d2d2d2", "spare": "#ff5a00"}
 OTHER_COLOR = "#ff00ff"
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL|FILL|TAP)", re.IGNORECASE)
 
@@ -369,7 +369,7 @@ SERVING = ("memory wrappers", "reset and clock cells")
 FLOW_KINDS = [("clock_tree", "clock tree buffers and inverters"), ("scan_enable", "scan enable tree buffers"),
               ("hold", "hold buffers"),
               ("port", "port buffers"), ("repair", "repair buffers"), ("change", "change-list buffers"),
-              ("tie", "tie cells")]
+              ("tie", "tie cells"), ("spare", "spare cells")]
 
 # Logic levels searched for registers
 REACH = 4
@@ -478,6 +478,8 @@ def module_path(name, design, hierarchy):
 def flow_kind(component, leaf, inserted, drives_clock):
     master = component["master"]
     buffer = re.match(r"(BUF|INV|CKINV)", master)
+    if re.fullmatch(r"spare_\d+_\w+", leaf):
+        return "spare"
     if re.match(r"TIE(HI|LO)", master):
         return "tie"
     if not inserted:
@@ -559,7 +561,7 @@ def attribute(layout, sizes, hierarchy, synthesized, partition_masters):
 
     # Pass over the added buffers, which stand between the cells of the synthesized netlist
     passing = {number for number, entry in enumerate(entries) if entry and entry[0] == "kind"
-               and entry[1] != "tie"}
+               and entry[1] not in ("tie", "spare")}
 
     def through(links, number, memo):
         if number in memo:

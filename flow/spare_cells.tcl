@@ -2,7 +2,9 @@
 
 # Groups stand first at the units where late changes are likeliest, then
 # wherever the standard-cell area is still farther than the reach from every
-# group. Each group ties the inputs of its gates and the data input of its
+# group. The strip along the die edge, where the level has one, gets groups
+# without flip-flops, since a flip-flop there draws the clock tree out to the
+# die's corners. Each group ties the inputs of its gates and the data input of its
 # flip-flops to a tie cell of its own and leaves every gate output open. The
 # flip-flops take the clock port's net and scan_en here, before the tree and
 # the scan enable distribution are built, and the stitching that follows
@@ -29,12 +31,13 @@ foreach blockage [$block getBlockages] {
   lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Sample the standard-cell area on a square grid, in database units, leaving
-# out the level's strip along the die edge
+# Sample the standard-cell area on a square grid, in database units, and
+# set apart the samples in the level's strip along the die edge
 set step [expr {round($spare_sample_step * $dbu)}]
 set die [$block getDieArea]
 set strip [expr {round($spare_edge_strip * $dbu)}]
 set samples {}
+set edge_samples {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] % $step >= $row_height} {
@@ -42,8 +45,7 @@ foreach row [$block getRows] {
   }
   set y [expr {[$box yMin] + $row_height / 2}]
   for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
-    set free [expr {$x >= [$die xMin] + $strip && $x <= [$die xMax] - $strip &&
-      $y >= [$die yMin] + $strip && $y <= [$die yMax] - $strip}]
+    set free 1
     foreach keep_out $keep_outs {
       lassign $keep_out x0 y0 x1 y1
       if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
@@ -51,7 +53,12 @@ foreach row [$block getRows] {
         break
       }
     }
-    if {$free} {
+    if {!$free} {
+      continue
+    }
+    if {$x < [$die xMin] + $strip || $x > [$die xMax] - $strip || $y < [$die yMin] + $strip || $y > [$die yMax] - $strip} {
+      lappend edge_samples [list $x $y]
+    } else {
       lappend samples [list $x $y]
     }
   }
@@ -59,7 +66,7 @@ foreach row [$block getRows] {
 if {![llength $samples]} {
   error "no standard-cell area found for spare cells"
 }
-puts "spare cells: [llength $samples] sample points of the standard-cell area"
+puts "spare cells: [llength $samples] sample points of the standard-cell area, [llength $edge_samples] more along the die edge"
 
 # Clock port of every flip-flop, through clock gates and buffers
 proc flop_clock {inst} {
@@ -130,32 +137,10 @@ foreach {unit include exclude kind} $spare_unit_groups {
     $kind $unit $registers $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Coverage groups until every point lies within reach of a group. Each one
-# must reach the point farthest from every group, and of the places that do,
-# it takes the one that brings the most of the area still out of reach
-# within reach. That takes fewer groups than a group on the farthest point.
-set reach [expr {$spare_reach * $dbu}]
-set uncovered {}
-foreach sample $samples {
-  set covered 0
-  foreach group $groups {
-    if {hypot([lindex $sample 0] - [lindex $group 0], [lindex $sample 1] - [lindex $group 1]) <= $reach} {
-      set covered 1
-      break
-    }
-  }
-  if {!$covered} {
-    lappend uncovered $sample
-  }
-}
-set candidates {}
-set index 0
-foreach sample $samples {
-  if {$index % $spare_candidate_stride == 0} {
-    lappend candidates $sample
-  }
-  incr index
-}
+# Groups of a kind until every sample lies within reach of a group. Each one
+# must reach the sample farthest from every group, and of the samples that
+# do, it takes the one that brings the most of those still out of reach
+# within reach. That takes fewer groups than a group on the farthest sample.
 proc distance_to_groups {sample} {
   global groups
   set nearest 1e12
@@ -164,46 +149,64 @@ proc distance_to_groups {sample} {
   }
   return $nearest
 }
-while {[llength $uncovered]} {
-  set farthest -1
-  foreach sample $uncovered {
-    set distance [distance_to_groups $sample]
-    if {$distance > $farthest} {
-      set farthest $distance
-      lassign $sample far_x far_y
+proc cover {points kind clock} {
+  global groups spare_reach spare_candidate_stride dbu
+  set reach [expr {$spare_reach * $dbu}]
+  set uncovered [lmap point $points {
+    if {[distance_to_groups $point] <= $reach} continue
+    set point
+  }]
+  set candidates {}
+  set index 0
+  foreach point $points {
+    if {$index % $spare_candidate_stride == 0} {
+      lappend candidates $point
     }
+    incr index
   }
-  set best -1
-  foreach candidate $candidates {
-    lassign $candidate x y
-    if {hypot($far_x - $x, $far_y - $y) > $reach} {
-      continue
-    }
-    set count 0
-    foreach sample $uncovered {
-      if {hypot([lindex $sample 0] - $x, [lindex $sample 1] - $y) <= $reach} {
-        incr count
+  while {[llength $uncovered]} {
+    set farthest -1
+    foreach point $uncovered {
+      set distance [distance_to_groups $point]
+      if {$distance > $farthest} {
+        set farthest $distance
+        lassign $point far_x far_y
       }
     }
-    if {$count > $best} {
-      set best $count
-      set site $candidate
+    set best -1
+    foreach candidate $candidates {
+      lassign $candidate x y
+      if {hypot($far_x - $x, $far_y - $y) > $reach} {
+        continue
+      }
+      set count 0
+      foreach point $uncovered {
+        if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+          incr count
+        }
+      }
+      if {$count > $best} {
+        set best $count
+        set site $candidate
+      }
     }
+    if {$best <= 0} {
+      error "[llength $uncovered] sample points lie out of reach of every candidate"
+    }
+    lassign $site x y
+    lappend groups [list $x $y $kind area $clock]
+    set uncovered [lmap point $uncovered {
+      if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} continue
+      set point
+    }]
+    puts [format "spare group %d: %s group at %.1f %.1f um, %d points brought within reach" [llength $groups] \
+      $kind [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $best]
   }
-  if {$best <= 0} {
-    error "[llength $uncovered] sample points lie out of reach of every candidate"
-  }
-  lassign $site x y
-  lappend groups [list $x $y coverage area $spare_default_clock]
-  set uncovered [lmap sample $uncovered {
-    if {hypot([lindex $sample 0] - $x, [lindex $sample 1] - $y) <= $reach} continue
-    set sample
-  }]
-  puts [format "spare group %d: coverage group at %.1f %.1f um, %d points brought within reach" [llength $groups] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $best]
 }
+cover $samples coverage $spare_default_clock
+cover $edge_samples edge none
 set farthest 0
-foreach sample $samples {
+foreach sample [concat $samples $edge_samples] {
   set farthest [expr {max($farthest, [distance_to_groups $sample])}]
 }
 puts [format "spare cells: %d groups, every sample within %.1f um of one" [llength $groups] [expr {$farthest / double($dbu)}]]

@@ -1,29 +1,42 @@
 # Spare cell mix
 
-# A coverage group holds one cell of each spare type. A change group holds
-# twice the flip-flops and two to three of each gate, so that two of them
-# take a change of about 30 gates, such as an 8-bit comparison. The kit has no
-# two-input multiplexer: AO22 with a spare inverter on one select serves.
+# A coverage group holds two cells of each spare type and one buffer of
+# each strength. A change group holds twice the flip-flops and three times
+# the simpler gates, so that two of them take a change of about 30 gates,
+# such as an 8-bit comparison, with room to spare. An edge group, in the
+# strip along the die edge, holds one gate of each type and no flip-flop. The kit has no two-input multiplexer:
+# AO22 with a spare inverter on one select serves.
 set spare_coverage_group {
-  SDFHx1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+  INVx2_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AOI22x1_ASAP7_75t_R 2
+  OAI22x1_ASAP7_75t_R 2
+  XOR2x2_ASAP7_75t_R 2
+  AO22x1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  BUFx4_ASAP7_75t_R 1
+}
+set spare_change_group {
+  SDFHx1_ASAP7_75t_R 4
+  INVx2_ASAP7_75t_R 6
+  NAND2x1_ASAP7_75t_R 6
+  NOR2x1_ASAP7_75t_R 6
+  AOI22x1_ASAP7_75t_R 4
+  OAI22x1_ASAP7_75t_R 4
+  XOR2x2_ASAP7_75t_R 4
+  AO22x1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 2
+  BUFx4_ASAP7_75t_R 2
+}
+set spare_edge_group {
   INVx2_ASAP7_75t_R 1
   NAND2x1_ASAP7_75t_R 1
   NOR2x1_ASAP7_75t_R 1
   AOI22x1_ASAP7_75t_R 1
   OAI22x1_ASAP7_75t_R 1
   XOR2x2_ASAP7_75t_R 1
-  AO22x1_ASAP7_75t_R 1
-  BUFx2_ASAP7_75t_R 1
-  BUFx4_ASAP7_75t_R 1
-}
-set spare_change_group {
-  SDFHx1_ASAP7_75t_R 2
-  INVx2_ASAP7_75t_R 3
-  NAND2x1_ASAP7_75t_R 3
-  NOR2x1_ASAP7_75t_R 3
-  AOI22x1_ASAP7_75t_R 2
-  OAI22x1_ASAP7_75t_R 2
-  XOR2x2_ASAP7_75t_R 2
   AO22x1_ASAP7_75t_R 1
   BUFx2_ASAP7_75t_R 1
   BUFx4_ASAP7_75t_R 1

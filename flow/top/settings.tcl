@@ -113,9 +113,9 @@ set spare_unit_groups {
 }
 set spare_default_clock core_clk
 set spare_reach 27
-# The strip between the partitions' keep-outs and the die edge holds no cell
-# of the top, and a spare flip-flop there drew the clock tree out to the
-# corners.
+# The strip between the partitions' keep-outs and the die edge takes edge
+# groups, without flip-flops: flip-flops there drew the clock tree out to the
+# die's corners and took 355 more hold buffers.
 set spare_edge_strip $edge_channel
 
 # Repair margins
