@@ -59,8 +59,10 @@ Run                               Drives                                     Che
                                   configuration, two of them in a write's    kept, no false commit, a cut commit whole,
                                   data phase and one during a commit         a write in the first cycle after taken
 ``+test=flood +seed=10``          every operation changing a status, bursts  4 updates per cycle, deferred and lost
-                                  of four events a cycle into one bank,      events reach the fabric, every VOQ back
-                                  ``WM1`` raised over 4,096 VOQs             to level 0 after the sweep
+                                  of four events a cycle into one bank,      events reach the fabric, 256 VOQs of each
+                                  lone lost events (see below), ``WM1``      pipe each the only lost event of its pipe
+                                  raised over 4,096 VOQs                     and sent within 120 cycles, every VOQ
+                                                                             back to level 0 after the sweep
 ``+test=virus``                   all pipes busy in every cycle of a 6,450-  ``FIGURE updates_per_cycle``, every VOQ
                                   cycle window, in step over one VOQ order,  without a drop in the window across
                                   each VOQ through all three watermarks and  ``WM1`` to ``WM3`` both ways and at
@@ -73,6 +75,55 @@ Run                               Drives                                     Che
 
 The directed run prints ``FIGURE latency_cycles``, and the virus run prints
 ``FIGURE updates_per_cycle`` and the start and end of its window.
+
+Lone lost events
+----------------
+
+A pipe keeps a pending bit for every VOQ whose event it lost (Status code and
+events). A fault that leaves one VOQ's bit clear can hide behind the losses of
+other VOQs, because a bit set by mistake on another VOQ's loss still brings
+the status to the fabric. It shows only when that VOQ's event is the only one
+that its pipe loses before the refresh scan reaches it. The flood bursts lose
+many events at once, so the flood run has a phase of its own for single
+losses, between the bursts and the sweep.
+
+The phase takes 256 VOQs of each pipe, eight in each of the 32 windows, at
+bits nine apart, and makes each one in turn the only event that its pipe
+loses. The four pipes lose one VOQ each in the same round. In a round, pipes 0
+and 1 send changes of their own VOQs in status-table bank 1, and pipes 2 and 3
+in bank 0, one change per cycle. Each bank takes one row per cycle and
+alternates between its two pipes, so each event queue gains an entry every
+other cycle and is full after about 32 changes. The change of the chosen VOQ
+follows as the next event, finds the queue full and is lost. Each pipe then
+issues operations that change nothing, so no issue slot is free for a refresh.
+Once the queued events have reached the fabric, the testbench compares every
+VOQ that the round changed with the model. The ones still missing are exactly
+the lost ones, and a round counts only when the chosen VOQ is the only one.
+The pipes then fall idle, and every status must reach the fabric within 120
+cycles, which allows a full turn of the scan pointer over the 32 windows at up
+to two cycles a window and the 13 cycles of a change, with margin. Rounds
+alternate between enqueues and dequeues, so each second round empties the VOQs
+of the first.
+
+The number of changes ahead of the chosen one starts at 32 and is set by the
+outcome. A round in which the chosen VOQ was queued adds one, and a round that
+also lost another VOQ removes one. Pipes 1 and 3 start one cycle after pipes 0
+and 2, so each bank grants the same pipe first and every round runs alike. A
+pair of rounds that is not a lone loss in every pipe is repeated, and one that
+misses four times fails the run. In the bench check of the sign-off command on
+this change, two pairs found 34 changes, and then all 256 rounds lost only the
+chosen VOQ in every pipe, each sent 12 to 20 cycles after the pipes fell
+idle.
+
+A round takes about 112 cycles, so the phase adds 29,400 cycles to the flood
+run, from 25,600 to 54,600 cycles. Run alone, the flood test took 6.3 s
+against 2.9 s before. All 1,024 VOQs of every pipe would take about 115,000
+cycles and 14 s, which with the other runs would leave no margin under the
+40-second limit of the twelve runs and would exceed the watchdog of 100,000
+cycles. The
+phase therefore covers 256 of the 1,024 VOQs of each pipe (25%) and every
+window of every pipe. Each 32 more in ``LONE_VOQS`` add one bit of every
+window, and 1,024 take every VOQ.
 
 Sign-off
 --------
@@ -99,25 +150,39 @@ and final netlists from all four starts, and coverage reached 99.1% of lines
 and 98.4% of branches in the partition and 99.5% and 98.7% at the top, as in
 run r14 (release 1.1).
 
+The lone-loss phase of the flood run was added after release 1.2. In the bench
+check of the sign-off command on this change, the twelve runs took 26.6 s on
+the RTL in the partition's run and 22.3 s in the top's, against 24.0 s and
+24.8 s for release 1.2's testbench on the same machine that day. The flood run
+rose from 2.9 s to 6.9 s in the partition's run and from 3.4 s to 5.4 s in the
+top's. The machine was shared with other jobs, so these times move by a few
+seconds from one check to the next (30.1 s and 27.5 s in an earlier check of
+the same phase). Every other run printed the same lines as before, and the
+virus run the same figures. The netlist runs and coverage were not run on this
+change. They follow at the next whole sign-off run.
+
 Mutants
 -------
 
 The mutant check of the sign-off runs of record of release 1.1 (run r14)
-gave these results, the same draws and survivors as in release 1.0, and
-release 1.2's (run r20) gave them again, since neither the RTL nor the
-testbench changed:
+gave the same draws and survivors as release 1.0, and release 1.2's (run r20)
+gave them again, since neither the RTL nor the testbench changed. The mutant
+check of the sign-off command on this change, with the lone-loss phase in the
+flood run, draws the same mutants and catches one more in the partition:
 
-========== ======================= ======================= =========
-Level      All modules             Control logic           Survivors
-========== ======================= ======================= =========
-partition  30 of 30 caught (100%)  17 of 20 caught (85%)   3
-top        29 of 30 caught (96.7%) 18 of 20 caught (90%)   3
-========== ======================= ======================= =========
+========== ============= ======================= ======================= =========
+Level      Run           All modules             Control logic           Survivors
+========== ============= ======================= ======================= =========
+partition  r20           30 of 30 caught (100%)  17 of 20 caught (85%)   3
+partition  this change   30 of 30 caught (100%)  18 of 20 caught (90%)   2
+top        r20           29 of 30 caught (96.7%) 18 of 20 caught (90%)   3
+top        this change   29 of 30 caught (96.7%) 18 of 20 caught (90%)   3
+========== ============= ======================= ======================= =========
 
 The bars are 85% and 70%. The partition's mutants lie in pipe 0. The top
 draws from the whole design, pipes included, and one of its draws was replaced
-because a proof showed that it changes no output. Every survivor is listed
-below with what it changes at the ports and the decision taken. The sections
+because a proof showed that it changes no output. Every survivor of either
+run is listed below with what it changes at the ports and the decision taken. The sections
 named in the table are those of the specification (Hawkbit-VOQ
 specification).
 
@@ -135,16 +200,17 @@ Top 2                     in ``operation_valid``,      Bank 0 of pipe 3 reads ro
                                                                                         enables, outside the sign-off
                                                                                         command.
 Partition 104, top 92, 94 ``set_voq == w * 32 + b``    A lost event of that VOQ leaves  Specified (Status code and
-                          inverted for one VOQ: 733    its pending bit clear, and a     events). Survives. The flood run
-                          of pipe 0, 801 of pipe 3     lost event of any other VOQ of   checks that every lost event
-                          and 461 of pipe 1            the pipe sets it. The VOQ's      reaches the fabric, but each of
-                                                       status stays stale only when its its bursts loses events of many
-                                                       event is the only one the pipe   VOQs. A test must make each of
-                                                       loses before the next sweep.     the 1,024 VOQs of a pipe the
-                                                                                        only lost event of a burst of
-                                                                                        its own, over 100 cycles each,
-                                                                                        which the run time limit does
-                                                                                        not allow.
+                          inverted for one VOQ: 733    its pending bit clear, and a     events). Partition 104 is
+                          of pipe 0, 801 of pipe 3     lost event of any other VOQ of   caught by the lone-loss phase
+                          and 461 of pipe 1            the pipe sets it. The VOQ's      of the flood run (see Lone lost
+                                                       status stays stale only when its events). Top 92 and 94 survive:
+                                                       event is the only one the pipe   the phase covers 256 of the
+                                                       loses before the next sweep.     1,024 VOQs of each pipe, eight
+                                                                                        in every window, and VOQs 801
+                                                                                        of pipe 3 and 461 of pipe 1
+                                                                                        are not among them. All 1,024
+                                                                                        would take about 14 s more of
+                                                                                        the 40-second limit.
 Partition 92              reset value of the pending   The pointer starts one window    Changes nothing specified: where
                           scan pointer 1 instead of    ahead, so the sweep after a      the pointer stands when a sweep
                           0                            reset starts one window later    starts, and the order of the
@@ -158,6 +224,15 @@ Partition 102             pending bits kept through    The resent watermarks mar
                                                        and it reports code 0 into the   entries' code 0.
                                                        cleared status table.
 ========================= ============================ ================================ ================================
+
+With partition mutant 104 in place, the flood run fails in the round whose
+chosen VOQ of pipe 0 is 733, because its enqueue is lost and never refreshed::
+
+    ERROR [flood core 45599 fabric 36449] lone loss, enqueues of VOQs 733, 708, 715, 722: flow status did not converge within 120 cycles: dest 183: fabric 0000, model 0080;
+
+In the top's check on this change, the prover that tries survivors for
+equivalence was stopped by the machine (exit -9) before it finished, so the
+three survivors were not tried. The replaced draw was proved as before.
 
 The sign-off command sets aside a mutant that changes only a memory's pins
 while it is idle, but only for memories whose pins carry the names of the
