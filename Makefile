@@ -549,7 +549,7 @@ include tools/unit_cells.mk
 # options such as --release to the sign-off command.
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = flat-timing scan-enable-timing slvt-share scan-shift reset-sim pipe-check-floorplan top-check-floorplan cell-kinds
+OWN_CHECKS = flat-timing scan-enable-timing slvt-share scan-shift reset-sim pipe-check-floorplan top-check-floorplan cell-kinds spare-cells
 
 .PHONY: signoff signoff-layout
 signoff-layout: pipe-gds pipe-views pipe-picture top-gds top-bumps top-picture

@@ -87,6 +87,25 @@ flip-flops 158 to 1,032 ps after its pin at SS (83 to 535 ps at FF, run r20),
 which leaves more than 4.5 ns of the shift period. The constraints document
 (Hawkbit-VOQ constraints) gives the budgets of every port in both modes.
 
+Base layers and spare cells
+---------------------------
+
+The finished layouts of release 1.3 are the base layers of later releases.
+A later change of function is made in the metal and via layers alone, on
+spare cells that both levels carry (Hawkbit-VOQ specification, Spare cells),
+so the masks below the first metal stay as release 1.3 made them. The base is
+what ``make`` builds from the release commit: a fresh checkout with an empty
+build folder rebuilds the DEF and GDS of both levels byte for byte, so no
+database is kept outside the repository. A change keeps ``rtl/`` and the
+flow of release 1.3 as they are. It is a script on the base's database,
+with any change to the RTL, the reference model or the testbench as a patch
+that make applies to a copy, and it is signed off in its own configuration
+against the base.
+
+``make spare-cells`` lists the groups, their cells and places, and which
+spares are free. The spare flip-flops sit in the scan chains, so the chain
+lengths below count them, and each test pattern shifts through them.
+
 Hand-off views
 --------------
 
