@@ -183,8 +183,9 @@ endef
 
 $(foreach level,pipe top,$(eval $(call eco_rules,$(level))))
 
-# The ECO stage on two buffers in the worst setup path and on a line that
-# names a missing cell: each must stop it, and leave no database.
+# The ECO stage on two buffers in the worst setup path, on a line that names
+# a missing cell and on a change after the threshold swaps: each must stop
+# it, and leave no database.
 # ECO_FAILS_LAYOUT names the finished layout of voq_pipe to start from.
 ECO_FAILS_LAYOUT ?= $(BUILD)/pipe/11_finish.odb
 ECO_FAILS_DIR ?= $(dir $(ECO_FAILS_LAYOUT))eco_fails
@@ -213,7 +214,13 @@ eco-fails: $(ECO_FAILS_LAYOUT)
 	@grep "^Error: " $(ECO_FAILS_DIR)/eco_bad_line.log
 	@grep -q "eco_bad_line.changes line 2: no instance no_such_buffer" $(ECO_FAILS_DIR)/eco_bad_line.log
 	@test ! -e $(ECO_FAILS_DIR)/12_eco.odb
-	@echo "the stage stopped on both and left no database, as it should"
+	@echo "ECO stage on a change after the threshold swaps"
+	@if $(call eco_fails_run,tests/cases/eco_threshold_not_last.changes,eco_threshold_not_last); then \
+	  echo "the stage passed a change after the threshold swaps"; exit 1; fi
+	@grep "^Error: " $(ECO_FAILS_DIR)/eco_threshold_not_last.log
+	@grep -q "eco_threshold_not_last.changes line 3: no change may follow recover_threshold" $(ECO_FAILS_DIR)/eco_threshold_not_last.log
+	@test ! -e $(ECO_FAILS_DIR)/12_eco.odb
+	@echo "the stage stopped on all three and left no database, as it should"
 
 # Partition views: abstract and one timing model per corner, each in a session of its own
 PIPE_VIEWS = $(BUILD)/pipe/views/voq_pipe.lef $(foreach corner,SS TT FF,$(BUILD)/pipe/views/voq_pipe_$(corner).lib)

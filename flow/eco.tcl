@@ -24,8 +24,11 @@ foreach line $lines {
   set place "$change_file line $number"
   lassign $words verb name master
   if {"$verb [llength $words]" ni {{size 3} {insert_buffer 3} {remove_buffer 2} {branch 4} {repair 2}
-      {remove_hold_buffers 1}}} {
+      {remove_hold_buffers 1} {recover_threshold 2} {recover_threshold 3}}} {
     error "$place: unknown change '[join $words]'"
+  }
+  if {$verb eq "recover_threshold" && [lrange $words 1 end] ni {L {L R}}} {
+    error "$place: recover_threshold takes L, or L then R"
   }
   if {$verb eq "branch"} {
     lassign $words verb name pin master
@@ -83,9 +86,21 @@ foreach line $lines {
   if {$verb eq "remove_buffer" && ($old_cell eq "" || ![get_property $old_cell is_buffer])} {
     error "$place: $name is no buffer"
   }
+  if {[info exists threshold_place]} {
+    error "$place: no change may follow recover_threshold on $threshold_place"
+  }
+
+  # Swap thresholds once the other changes are routed. A swap within the
+  # incremental route marks the cell's nets, and the router then lays them
+  # anew, which cost 2 ps of setup on nets that needed no change.
+  if {$verb eq "recover_threshold"} {
+    set threshold_place $place
+    set threshold_flavours [lrange $words 1 end]
+    continue
+  }
   lappend changes $place $words
 }
-puts "[expr {[llength $changes] / 2}] changes in $change_file"
+puts "[expr {[llength $changes] / 2 + [info exists threshold_place]}] changes in $change_file"
 
 # Slack at both corners, router markers and cells of the layout in hand
 proc slack_figures {} {
@@ -126,6 +141,27 @@ proc cell_count {} {
   }
   return $cells
 }
+
+# Name of a kit cell without its threshold flavour, and the flavour
+proc threshold_base {master} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master {}]
+}
+proc threshold_flavour {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+proc slvt_count {} {
+  global block
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [threshold_flavour [[$inst getMaster] getName]] eq "SL"} {
+      incr count
+    }
+  }
+  return $count
+}
 proc hold_buffer_count {} {
   global block
   return [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^hold\d+$}]]
@@ -143,6 +179,7 @@ set before [slack_figures]
 set markers_before [router_markers $reports/eco_drc_before.rpt]
 set cells_before [cell_count]
 set holds_before [hold_buffer_count]
+set slvt_before [slvt_count]
 
 # Place, master and orientation of each cell, and the pins of each signal net
 proc cell_places {} {
@@ -449,11 +486,178 @@ proc remove_hold_buffers {margin} {
     [llength $names] $margin $tried [expr {[clock seconds] - $started}]]
 }
 
+# Two masters are threshold twins when they differ in flavour alone, with
+# the same size and the same pin shapes, so that a swap leaves the wires fit
+proc threshold_twins {old_name new_name} {
+  if {$old_name eq $new_name || [threshold_base $old_name] ne [threshold_base $new_name]} {
+    return 0
+  }
+  set old [[ord::get_db] findMaster $old_name]
+  set new [[ord::get_db] findMaster $new_name]
+  if {$old eq "NULL" || $new eq "NULL" || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach master [list $old $new] side {old new} {
+    set shapes($side) {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes($side) [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return [expr {[lsort $shapes(old)] eq [lsort $shapes(new)]}]
+}
+
+# Worst setup and hold slack through each pin, and the floor that each may
+# not fall below: the floor given, or the pin's own slack where it was lower
+proc pin_slacks {pins} {
+  set slacks {}
+  foreach pin $pins {
+    lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
+  }
+  return $slacks
+}
+proc port_slack {pins} {
+  set worst 1e9
+  foreach ends [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+    foreach path [find_timing_paths -through $pins {*}$ends -path_delay max] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+proc slacks_hold {before after setup_floor hold_floor} {
+  foreach {setup_before hold_before} $before {setup_after hold_after} $after {
+    if {$setup_after < min($setup_before, $setup_floor) || $hold_after < min($hold_before, $hold_floor)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Give SLVT cells back to a slower flavour where timing does not need them.
+# Clock tree cells, registers and gates on clock nets, spare cells and cells
+# kept from repair stay. Each cell is swapped alone, most setup room first,
+# and the swap stands when the worst setup slack through its output and
+# through the outputs that drive its inputs keeps the setup margin and the
+# level's worst setup slack, and hold there keeps the hold margin; a pin
+# already below a floor may not fall. The level's own worst setup and hold
+# slack are held to the same floors too, because on release 1.2's top one
+# swap took 0.2 ps off a path that runs through none of these pins. Paths
+# from an input port or to an output port may not lose any slack, since the
+# level above times them against its own budget: on the partition such
+# swaps took 27 ps from the top's worst setup path, which ends at a
+# partition's admission ready pin. The twins share their footprint and
+# pins, so no wire changes. With R, the cells that took L try R in a second
+# pass, so that the larger saving of SLVT to LVT comes first.
+proc recover_threshold {flavours} {
+  global block setup_margin hold_margin before threshold_outcomes
+  set started [clock seconds]
+  set setup_floor [expr {max($setup_margin, [dict get $before "slow setup worst"])}]
+  set hold_floor $hold_margin
+
+  # Collect the SLVT cells that may change, with the pins to watch
+  set candidates {}
+  set skipped [dict create clock 0 spare 0 kept 0 "no twin" 0]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[threshold_flavour $master] ne "SL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set name [$inst getName]
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      dict incr skipped clock
+      continue
+    }
+    if {[string match spare_* [lindex [split $name /] end]]} {
+      dict incr skipped spare
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      dict incr skipped kept
+      continue
+    }
+    set twin [regsub {_SL$} $master _L]
+    if {![threshold_twins $master $twin] || [lindex [get_lib_cells -quiet */$twin] 0] eq ""} {
+      dict incr skipped "no twin"
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+      } elseif {[$iterm isInputSignal]} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend pins [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+          }
+        }
+      }
+    }
+    dict set candidates $name $pins
+  }
+  puts "[dict size $candidates] SLVT cells to try, [join [lmap {key count} $skipped {string cat $count " " $key}] {, }] left as they are"
+
+  set passes [list SL [lindex $flavours 0]]
+  if {[llength $flavours] > 1} {
+    lappend passes [lindex $flavours 0] [lindex $flavours 1]
+  }
+  foreach {from to} $passes {
+
+    # Order the cells by their worst setup slack, most room first
+    set order {}
+    dict for {name pins} $candidates {
+      if {[threshold_flavour [[[$block findInst $name] getMaster] getName]] eq $from} {
+        lappend order [list $name [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]]
+      }
+    }
+    set kept 0
+    foreach item [lsort -real -decreasing -index 1 $order] {
+      set name [lindex $item 0]
+      set pins [dict get $candidates $name]
+      set master [[[$block findInst $name] getMaster] getName]
+      set twin [regsub "_$from\$" $master _$to]
+      if {![threshold_twins $master $twin] || [lindex [get_lib_cells -quiet */$twin] 0] eq ""} {
+        dict lappend threshold_outcomes $name "$to: no twin"
+        continue
+      }
+      set slacks_before [list {*}[pin_slacks $pins] [worst_slack -max] [worst_slack -min]]
+      set port_before [port_slack $pins]
+      replace_cell [sta::find_instance $name] $twin
+      set slacks_after [list {*}[pin_slacks $pins] [worst_slack -max] [worst_slack -min]]
+      set port_after [port_slack $pins]
+      set setup [tcl::mathfunc::min {*}[lmap {setup hold} [lrange $slacks_after 0 end-2] {set setup}]]
+      set hold [tcl::mathfunc::min {*}[lmap {setup hold} [lrange $slacks_after 0 end-2] {set hold}]]
+      if {[slacks_hold $slacks_before $slacks_after $setup_floor $hold_floor] && $port_after >= $port_before} {
+        incr kept
+        dict lappend threshold_outcomes $name [format "%s: kept %.1f %.1f" $to $setup $hold]
+      } else {
+        replace_cell [sta::find_instance $name] $master
+        dict lappend threshold_outcomes $name [format "%s: put back %.1f %.1f" $to $setup $hold]
+      }
+    }
+    puts [format "%d of %d %s cells took %s (%d s)" $kept [llength $order] $from $to [expr {[clock seconds] - $started}]]
+  }
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set touched {}
 set rewired {}
 set hold_outcomes {}
+set threshold_outcomes {}
 set removed_loads {}
 set largest_move 0.0
 set moved_cell none
@@ -617,10 +821,15 @@ if {[llength $changes]} {
   filler_placement $fill_cells
   check_placement -verbose
 }
+if {[info exists threshold_place]} {
+  puts "$threshold_place: recover_threshold [join $threshold_flavours]"
+  recover_threshold $threshold_flavours
+}
 global_connect
 set markers_after [router_markers $reports/eco_drc.rpt]
 set cells_after [cell_count]
 set holds_after [hold_buffer_count]
+set slvt_after [slvt_count]
 
 set grid_check {}
 set port_check 1
@@ -700,6 +909,21 @@ if {[dict size $hold_outcomes]} {
   close $file
 }
 
+# List the SLVT cells that the change list tried on slower flavours, with
+# the worst setup and hold slack in ps through the cell and its drivers
+if {[dict size $threshold_outcomes]} {
+  set file [open $reports/eco_thresholds.txt w]
+  puts $file "SLVT cells tried on a slower flavour, with the worst setup and hold slack in ps through"
+  puts $file "the cell's outputs and its drivers' outputs with the swap in place, as the stage timed"
+  puts $file "them before extraction. The setup floor is the margin of $setup_margin ps or the level's worst"
+  puts $file "setup slack before, whichever is higher, and the hold floor the margin of $hold_margin ps."
+  puts $file [format "%-50s %-22s %s" cell "master now" "flavour: outcome setup hold"]
+  dict for {name outcomes} $threshold_outcomes {
+    puts $file [format "%-50s %-22s %s" $name [[[$block findInst $name] getMaster] getName] [join $outcomes ", "]]
+  }
+  close $file
+}
+
 # Compare before and after. Slack may not fall by over 1 ps, no total
 # negative slack may grow, and no router marker may stay. Hold slack may fall
 # as far as the hold margin but never below it, because removing hold buffers
@@ -730,6 +954,7 @@ dict for {key old} $before {
 append table \n [format "%-24s %10d %10d" "router markers" $markers_before $markers_after]
 append table \n [format "%-24s %10d %10d" "cells without fill" $cells_before $cells_after]
 append table \n [format "%-24s %10d %10d" "hold buffers" $holds_before $holds_after]
+append table \n [format "%-24s %10d %10d" "SLVT logic cells" $slvt_before $slvt_after]
 append table \n [format "%-24s %10s %10d" "touched nets" "" [dict size $touched]]
 append table \n [format "%-24s %10s %10.3f %s" "largest move um" "" $largest_move $moved_cell]
 if {$markers_after} {

@@ -31,28 +31,40 @@ if {$final_index < 0} {
   fail "$::env(STAGE) is not among the stages [join $stages {, }]"
 }
 set earlier_stages [lrange $stages 0 [expr {$final_index - 1}]]
-foreach stage $earlier_stages {
+set trace_stages [list 2_floorplan 3_power 4_scan_swap {*}$earlier_stages]
+foreach stage $trace_stages {
   if {![file exists $level_dir/$stage.odb]} {
     fail "$level_dir/$stage.odb is missing"
   }
+  if {![file exists $level_dir/$stage.log]} {
+    fail "$level_dir/$stage.log is missing"
+  }
 }
 
-# Collect the repair buffer names of each earlier stage. The session holds one
-# database at a time, so each stage is read alone and cleared again.
+# Collect the repair buffer names and the standard cell masters of each
+# earlier stage. The session holds one database at a time, so each stage is
+# read alone and cleared again.
 set repair_name {^(rebuffer|split|wire|max_cap|load_slew|max_length)\d+$}
 set stage_names {}
-foreach stage $earlier_stages {
+set stage_masters {}
+foreach stage $trace_stages {
   set path $level_dir/$stage.odb
   read_db $path
   set names {}
+  set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
     if {[regexp $repair_name [lindex [split $name /] end]]} {
       dict set names $name 1
     }
+    if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+      dict set masters $name $master
+    }
   }
   dict set stage_names $stage $names
-  progress "found [dict size $names] repair buffer names in $path"
+  dict set stage_masters $stage $masters
+  progress "found [dict size $names] repair buffer names and [dict size $masters] standard cells in $path"
   ord::clear
   foreach lef $::env(LEFS) {
     read_lef $lef
@@ -94,7 +106,7 @@ proc flatten {module prefix} {
     if {[dict exists $contents $cell]} {
       flatten $cell $prefix$name/
     } else {
-      dict set synthesized $prefix$name 1
+      dict set synthesized $prefix$name $cell
     }
   }
 }
@@ -117,6 +129,7 @@ set kinds {
   change         "eco_buffer* or eco_branch_buffer_* buffer from the change list under eco/"
   tap            "master TAPCELL*, LEF class CORE WELLTAP"
   tie            "master TIEHI* or TIELO*"
+  spare          "spare_* of the spare groups, any master"
   fill           "master FILLER* or DECAP*, LEF class CORE SPACER"
   physical       "other physical-only LEF class"
   memory         "block master among the level's memories"
@@ -126,7 +139,8 @@ set labels {
   logic "logic" remapped "logic remapped by setup repair" scan_flop "scan flops" other_flop "other flops"
   clock_gate "clock gates" clock_tree "clock tree buffers and inverters" scan_enable "scan enable tree buffers"
   hold "hold buffers"
-  port "port buffers" repair "repair buffers" change "change-list buffers" tap "tap cells" tie "tie cells" fill "fill and decap cells"
+  port "port buffers" repair "repair buffers" change "change-list buffers" tap "tap cells" tie "tie cells" spare "spare cells"
+  fill "fill and decap cells"
   physical "other physical cells" memory "memories" partition "partitions"
 }
 foreach {kind rule} $kinds {
@@ -186,6 +200,11 @@ foreach inst [$block getInsts] {
   if {$physical && ![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {lappend matches physical}
   if {$block_master && $cell in $memory_masters} {lappend matches memory}
   if {$block_master && $cell eq $partition_master} {lappend matches partition}
+
+  # A spare is its own kind, whatever its master
+  if {$inserted && [regexp {^spare_\d+_\w+$} $leaf]} {
+    set matches {spare}
+  }
 
   if {[llength $matches] != 1} {
     lappend problems [format "%s (%s) meets %s" $name $cell [expr {[llength $matches] ? "several rules: [join $matches {, }]" : "no rule"}]]
@@ -264,6 +283,163 @@ if {[llength $unknown]} {
   fail "[llength $unknown] of [dict size $repairs] repair buffers of $top come from no repair of the flow"
 }
 progress "traced [dict size $repairs] repair buffers to the stage that added them"
+
+# Threshold flavour of a standard cell, and its name without it
+proc flavour {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+proc base_cell {master} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master ""]
+}
+
+# Sizing counts of each step, read from the stage logs
+set log_steps {
+  design {RSZ-0039\] Resized (\d+) instances\.()}
+  setup  {RSZ-0051\] Resized (\d+) instances: .* (\d+) VT}
+  hold   {RSZ-0132\] Resized (\d+) instances\.()}
+}
+set step_labels {design "design repair" setup "setup repair" hold "hold repair"}
+set log_sizing {}
+foreach stage [list {*}$trace_stages $::env(STAGE)] {
+  set path $level_dir/$stage.log
+  if {![file readable $path]} {
+    fail "$path is missing"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  foreach {step pattern} $log_steps {
+    foreach {whole resized swapped} [regexp -all -inline -line $pattern $text] {
+      dict lappend log_sizing $stage [list $step $resized $swapped]
+    }
+  }
+}
+
+# Steps of each stage that may give a cell its threshold, from the stage scripts
+set sizing_stages {
+  4_scan_swap     "scan flop swap"
+  5_global_place  "timing repair inside global placement"
+  7_detail_place  "port buffering, scan enable tree, design repair, setup repair"
+  8_cts           "clock tree, design repair, setup repair, hold repair"
+  9_global_route  "design repair, setup repair, hold repair"
+  10_detail_route "setup and hold repair on extracted wires"
+}
+set file [open $::env(ECO_CHANGES)]
+set sizing_asked {}
+foreach line [split [read $file] \n] {
+  set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+  if {[lindex $words 0] eq "size" || ([lindex $words 0] eq "repair" && [lindex $words 1] in {setup hold design})} {
+    lappend sizing_asked [join $words]
+  }
+}
+close $file
+if {[llength $sizing_asked]} {
+  dict set sizing_stages 12_eco "[join $sizing_asked {, }] in the change list"
+}
+
+# Repair that gave a cell its threshold in a stage: a new cell by its name,
+# and a cell of another threshold by the stage's sizing steps, or by setup
+# repair alone where the stage's log counts its threshold swaps
+proc new_cell_repair {leaf} {
+  foreach {pattern repair} {
+    {^hold\d+$}                                   "hold repair"
+    {^(input|output)\d+$}                         "port buffering"
+    {^scan_enable_}                               "scan enable tree"
+    {^(rebuffer|split|remap)\d+$}                 "setup repair"
+    {^(load_slew|max_cap|max_length|wire)\d+$}    "design repair"
+    {^(clkbuf_|memory_clock_buffer_)}             "clock tree"
+    {^eco_}                                       "change list"
+  } {
+    if {[regexp $pattern $leaf]} {
+      return $repair
+    }
+  }
+  return "other new cell"
+}
+proc resize_repair {stage swap} {
+  global log_sizing
+  switch $stage {
+    4_scan_swap {return "scan flop swap"}
+    5_global_place {return "placement timing repair"}
+    7_detail_place {set steps "design or setup repair"}
+    10_detail_route {return "repair on extracted wires"}
+    12_eco {return "change list"}
+    default {set steps "design, setup or hold repair"}
+  }
+  if {$swap && [dict exists $log_sizing $stage]} {
+    foreach record [dict get $log_sizing $stage] {
+      lassign $record step resized swapped
+      if {$step eq "setup" && $swapped ne "" && $swapped > 0} {
+        return "setup repair"
+      }
+    }
+  }
+  return $steps
+}
+
+# Trace each SLVT cell back to the stage from which it stays SLVT to the end
+set final_masters {}
+set level_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    incr level_cells
+    dict set final_masters [string map {\\ {}} [$inst getName]] $master
+  }
+}
+set history [list [list 1_synth $synthesized]]
+foreach stage $trace_stages {
+  lappend history [list $stage [dict get $stage_masters $stage]]
+}
+set flow_stages [list {*}$trace_stages $::env(STAGE)]
+set slvt_rows {}
+set slvt_total 0
+set unmade {}
+dict for {name master} $final_masters {
+  if {[flavour $master] ne "SL"} {
+    continue
+  }
+  incr slvt_total
+  set origin $::env(STAGE)
+  set before ""
+  foreach record [lreverse $history] {
+    lassign $record stage masters
+    set earlier [expr {[dict exists $masters $name] ? [dict get $masters $name] : ""}]
+    if {[flavour $earlier] ne "SL"} {
+      set before $earlier
+      break
+    }
+    set origin $stage
+  }
+  if {$origin eq "1_synth"} {
+    set key [list -1 1_synth synthesis "as synthesized" -]
+  } else {
+    if {![dict exists $sizing_stages $origin]} {
+      lappend unmade "$name ($master) became SLVT in $origin, where no step sizes cells"
+      continue
+    }
+    set leaf [lindex [split $name /] end]
+    if {$before eq ""} {
+      set repair [expr {$origin eq "5_global_place" ? "placement timing repair" : [new_cell_repair $leaf]}]
+      set key [list [lsearch -exact $flow_stages $origin] $origin $repair "new cell" -]
+    } else {
+      set swap [expr {[base_cell $before] eq [base_cell $master]}]
+      set change [expr {$swap ? "threshold swap" : "resized"}]
+      set key [list [lsearch -exact $flow_stages $origin] $origin [resize_repair $origin $swap] $change [flavour $before]]
+    }
+  }
+  dict incr slvt_rows $key
+}
+if {[llength $unmade]} {
+  foreach problem [lrange $unmade 0 19] {
+    puts "unknown threshold: $problem"
+  }
+  fail "[llength $unmade] of $slvt_total SLVT cells of $top became SLVT in a stage that sizes no cells"
+}
+progress "traced $slvt_total SLVT cells of $level_cells standard cells to the stage that chose them"
 
 # Connect the cells without clock nets and scan pins, as flow/picture.py does
 array set sinks {}
@@ -432,6 +608,7 @@ proc unit_of {name} {
     partition {return $name}
     memory {return "$votes($name) memory"}
     tie {return "tie cell"}
+    spare {return "spare cell"}
   }
   if {[info exists votes($name)]} {
     return $votes($name)
@@ -1231,6 +1408,41 @@ foreach key [lsort -index 0 -integer [lsort -index 1 [dict keys $repair_groups]]
 }
 lappend lines [format "%-26s %7d %8.2f %8.3f" total [dict size $measured] $all_area $all_power]
 
+# SLVT cells by the stage and repair that chose them
+lappend lines ""
+lappend lines "SLVT cells by stage and repair"
+lappend lines "Each SLVT cell counts under the first stage from which it stands SLVT, unbroken up to"
+lappend lines "$::env(STAGE), or under synthesis where 1_synth.v gives it as SLVT. A new cell takes its repair"
+lappend lines "from its name, and a cell of another threshold (from R or L) from the stage's sizing steps."
+lappend lines "Where the stage's log counts threshold swaps by setup repair, a change of threshold alone"
+lappend lines "is put to setup repair, the only step that counts them. The share is of the level's"
+lappend lines "$level_cells standard cells without fill, decap and tap cells."
+lappend lines ""
+lappend lines "Steps of each stage that may choose a threshold"
+dict for {stage text} $sizing_stages {
+  lappend lines [format "  %-16s %s" $stage $text]
+}
+lappend lines ""
+lappend lines [format "%-16s %-36s %-15s %4s %7s %7s" stage repair change from cells "share %"]
+foreach key [lsort -index 0 -integer [lsort -index 2 [lsort -index 3 [dict keys $slvt_rows]]]] {
+  lassign $key order stage repair change from
+  set count [dict get $slvt_rows $key]
+  lappend lines [format "%-16s %-36s %-15s %4s %7d %7.2f" $stage $repair $change $from $count [percent $count $level_cells]]
+}
+lappend lines [format "%-74s %7d %7.2f" "total SLVT cells" $slvt_total [percent $slvt_total $level_cells]]
+lappend lines ""
+lappend lines "Sizing in the stage logs (cells resized, and of those changed to another threshold)"
+lappend lines [format "%-16s %-16s %8s %9s" stage step resized threshold]
+foreach stage [list {*}$trace_stages $::env(STAGE)] {
+  if {![dict exists $log_sizing $stage]} {
+    continue
+  }
+  foreach record [dict get $log_sizing $stage] {
+    lassign $record step resized swapped
+    lappend lines [format "%-16s %-16s %8d %9s" $stage [dict get $step_labels $step] $resized [expr {$swapped eq "" ? "-" : $swapped}]]
+  }
+}
+
 # Largest pairs of driving and receiving unit. A buffer that feeds several
 # units counts once for each.
 set pair_counts {}
@@ -1273,6 +1485,7 @@ set power_groups {
   "repair buffers"                          {repair}
   "change-list buffers"                     {change}
   "scan enable tree buffers"                {scan_enable}
+  "spare cells"                             {spare}
   "tap, tie, fill and other cells"          {tap tie fill physical}
   "partitions"                              {partition}
 }

@@ -61,7 +61,8 @@ reset-sim-fails:
 
 # Placed cells by kind, added buffers by cause and power by kind, in OUT/LEVEL where OUT is given
 CELL_KINDS_FAILS = $(call cell_kinds_out,pipe)/cell_kinds_fails
-CELL_KINDS_STAGES = 5_global_place 6_scan_stitch 7_detail_place 8_cts 9_global_route 10_detail_route 11_finish
+CELL_KINDS_STAGES = 2_floorplan 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place 8_cts 9_global_route \
+  10_detail_route 11_finish
 cell_kinds_out = $(if $(OUT),$(OUT)/$(1),$(BUILD)/$(1)/reports)
 cell_kinds_env = STAGE=$(FINAL) LEFS="$($(1)_LEFS)" LIBS="$($(1)_LIBS)" FAST_LIBS="$($(1)_FAST_LIBS)" SDC=$($(1)_LAYOUT_SDC) \
   ECO_CHANGES=$($(1)_ECO_CHANGES) POWER=$(SIGNOFF_RESULTS)/$($(1)_TOP)/power/instances.tsv LAYOUT_SESSION="$(layout_session)"
@@ -76,18 +77,21 @@ top-cell-kinds: $(BUILD)/top/$(FINAL).odb $(BUILD)/pipe/views/voq_pipe.lef $(BUI
     $(BUILD)/pipe/views/voq_pipe_FF.lib
 	@$(call cell_kinds_env,top) scripts/cell_kinds top $(BUILD)/top $(call cell_kinds_out,top)
 
-# Six broken partition inputs must each fail: a database with a stray cell,
+# Seven broken partition inputs must each fail: a database with a stray cell,
 # no database, no clock tree stage, a repair buffer that no stage of the flow
-# made, and a power table with a row for a cell that the database lacks or
-# with a memory's power doubled
-CELL_KINDS_CASES = stray missing stage unmade ghost double
+# made, a cell that turns SLVT in the finishing stage, which sizes no cells,
+# and a power table with a row for a cell that the database lacks or with a
+# memory's power doubled
+CELL_KINDS_CASES = stray missing stage unmade slvt ghost double
 cell_kinds_links = ln -sf $(abspath $(BUILD)/pipe/$(FINAL).spef $(BUILD)/pipe/1_synth.v \
-  $(foreach stage,$(filter-out $(2),$(CELL_KINDS_STAGES)),$(BUILD)/pipe/$(stage).odb)) $(CELL_KINDS_FAILS)/$(1)
+  $(foreach stage,$(filter-out $(2),$(CELL_KINDS_STAGES)),$(BUILD)/pipe/$(stage).odb) \
+  $(foreach stage,$(CELL_KINDS_STAGES) $(FINAL),$(BUILD)/pipe/$(stage).log)) $(CELL_KINDS_FAILS)/$(1)
 cell_kinds_power = $(CELL_KINDS_FAILS)/$(1)/voq_pipe/power/instances.tsv
 
 cell-kinds-fails: $(BUILD)/pipe/$(FINAL).odb
 	@for case in $(CELL_KINDS_CASES); do mkdir -p $(CELL_KINDS_FAILS)/$$case; done
 	@rm -f $(CELL_KINDS_FAILS)/stray/$(FINAL).odb $(CELL_KINDS_FAILS)/unmade/$(FINAL).odb \
+	  $(CELL_KINDS_FAILS)/slvt/$(FINAL).odb $(CELL_KINDS_FAILS)/slvt/11_finish.odb \
 	  $(call cell_kinds_power,ghost) $(call cell_kinds_power,double)
 	@LEFS="$(pipe_LEFS)" IN=$(BUILD)/pipe/$(FINAL).odb OUT=$(CELL_KINDS_FAILS)/stray/$(FINAL).odb \
 	  $(layout_session) tests/cases/cell_kinds_stray_cell.tcl > $(CELL_KINDS_FAILS)/stray.log 2>&1
@@ -95,6 +99,14 @@ cell-kinds-fails: $(BUILD)/pipe/$(FINAL).odb
 	@LEFS="$(pipe_LEFS)" IN=$(BUILD)/pipe/$(FINAL).odb OUT=$(CELL_KINDS_FAILS)/unmade/$(FINAL).odb \
 	  $(layout_session) tests/cases/cell_kinds_unmade_repair.tcl > $(CELL_KINDS_FAILS)/unmade.log 2>&1
 	@test -s $(CELL_KINDS_FAILS)/unmade/$(FINAL).odb
+	@LEFS="$(pipe_LEFS)" IN=$(BUILD)/pipe/11_finish.odb OUT=$(CELL_KINDS_FAILS)/slvt/11_finish.odb \
+	  $(layout_session) tests/cases/cell_kinds_unmade_slvt.tcl > $(CELL_KINDS_FAILS)/slvt.log 2>&1
+	@LEFS="$(pipe_LEFS)" IN=$(BUILD)/pipe/$(FINAL).odb OUT=$(CELL_KINDS_FAILS)/slvt/$(FINAL).odb \
+	  INSTANCE=$$(sed -n 's/^swapped \([^ ]*\) from .*/\1/p' $(CELL_KINDS_FAILS)/slvt.log) \
+	  $(layout_session) tests/cases/cell_kinds_unmade_slvt.tcl >> $(CELL_KINDS_FAILS)/slvt.log 2>&1
+	@test -s $(CELL_KINDS_FAILS)/slvt/$(FINAL).odb
+	@test -s $(CELL_KINDS_FAILS)/slvt/11_finish.odb
+	@grep "^swapped" $(CELL_KINDS_FAILS)/slvt.log
 	@for case in ghost double; do \
 	  tclsh tests/cases/cell_kinds_bad_power.tcl $$case $(SIGNOFF_RESULTS)/voq_pipe/power/instances.tsv \
 	    $(CELL_KINDS_FAILS)/$$case/voq_pipe/power/instances.tsv || exit 1; \
@@ -104,6 +116,7 @@ cell-kinds-fails: $(BUILD)/pipe/$(FINAL).odb
 	@$(call cell_kinds_links,stray)
 	@$(call cell_kinds_links,stage,8_cts)
 	@$(call cell_kinds_links,unmade)
+	@$(call cell_kinds_links,slvt,11_finish)
 	@$(call cell_kinds_links,ghost)
 	@$(call cell_kinds_links,double)
 	@ln -sf $(abspath $(BUILD)/pipe/$(FINAL).odb) $(CELL_KINDS_FAILS)/stage
@@ -114,18 +127,20 @@ cell-kinds-fails: $(BUILD)/pipe/$(FINAL).odb
 	      > $(CELL_KINDS_FAILS)/$$case/check.log 2>&1; then \
 	    cat $(CELL_KINDS_FAILS)/$$case/check.log; echo "the cell count passed a broken input ($$case)"; exit 1; \
 	  fi; \
-	  grep -E "^(unclassified|unknown repair|FAIL)" $(CELL_KINDS_FAILS)/$$case/check.log; \
+	  grep -E "^(unclassified|unknown repair|unknown threshold|FAIL)" $(CELL_KINDS_FAILS)/$$case/check.log; \
 	done
 	@grep -q "^unclassified: spare_gate (NAND2xp5_ASAP7_75t_R) meets no rule" $(CELL_KINDS_FAILS)/stray/check.log
 	@grep -q "^FAIL .*/missing/$(FINAL).odb is missing" $(CELL_KINDS_FAILS)/missing/check.log
 	@grep -q "^FAIL .*/stage/8_cts.odb is missing" $(CELL_KINDS_FAILS)/stage/check.log
 	@grep -q "^unknown repair: rebuffer900000 (BUFx2_ASAP7_75t_R) first appears in $(FINAL), where no step repairs" \
 	  $(CELL_KINDS_FAILS)/unmade/check.log
+	@grep -q "^unknown threshold: _[0-9]*_ ([A-Za-z0-9]*_ASAP7_75t_SL) became SLVT in 11_finish, where no step sizes cells" \
+	  $(CELL_KINDS_FAILS)/slvt/check.log
 	@grep -q "^FAIL .*/ghost/voq_pipe/power/instances.tsv line [0-9]* names ghost_cell, which .* lacks" \
 	  $(CELL_KINDS_FAILS)/ghost/check.log
 	@grep -q "^FAIL the power by kind adds up to [0-9.]* mW, the sign-off run in .*/double/voq_pipe reports [0-9.]* mW" \
 	  $(CELL_KINDS_FAILS)/double/check.log
-	@echo "the cell count failed on all six broken inputs, as it should"
+	@echo "the cell count failed on all seven broken inputs, as it should"
 
 # Scan enable timing of each level at each corner in shift mode, in OUT/LEVEL
 # where OUT is given. The top takes the partition's timing view of each corner.
