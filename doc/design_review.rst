@@ -88,16 +88,16 @@ the structure and scan checks.
             the scan check, and a used spare whose clock was tied  clocked from it, take ``scan_en`` from its             flip-flop on a chain), scan shift
             needs a new clock connection in metal, an unbalanced   distribution and stand in their clock's chains, with   simulation and scan enable timing with
             sink next to a 6 ps hold margin. A dont-touch on a     only the data input tied; the flow keeps them from     the spares in; release 1.3's clock tree
-            flip-flop stops the tree builder.                      repair only from the clock tree stage on.              and hold figures
+            flip-flop stops the tree builder.                      repair only from the clock tree stage on.              and hold figures (run r23)
 17 high     Withholding ``fs_credit`` never loses an event: the    One status-table bank is loaded, as in the flood run,  The lone-lost-event phase of the
             status merge keeps taking events and marks             so that only the chosen pipe's event queue fills, and  ``flood`` run, and the pending-bit
-            destinations dirty, so ``evt_ready`` stays high and    then exactly one more status change is made.           mutant in the mutant record
-            no pending bit is set.
+            destinations dirty, so ``evt_ready`` stays high and    then exactly one more status change is made.           mutant in the mutant record (run r23:
+            no pending bit is set.                                                                                        partition 104 caught, top 92 and 94 not)
 18 high     The sign-off testbench takes twelve runs at most and   The new case is a phase of an existing run, with its   ``design`` and ``bench`` in CI and at
-            twelve are in use, so a thirteenth run fails the       cycles budgeted against the 40 s.                      the release
-            ``design`` check.
+            twelve are in use, so a thirteenth run fails the       cycles budgeted against the 40 s.                      the release (run r23: twelve runs, 23.9
+            ``design`` check.                                                                                             and 34.1 s)
 19 high     A base rebuilt from changed RTL is not the base: a     The base layers are this release's databases as make   The release run from a fresh clone with
             metal-only change would start from layers that were    rebuilds them from the checkout; a later change keeps  an empty build folder, whose DEF and GDS
             never made.                                            ``rtl/`` and the flow as they are and applies its      equal the sign-off of record's byte for
-                                                                   patches to a copy.                                     byte
+                                                                   patches to a copy.                                     byte (run r24)
 == ======== ====================================================== ====================================================== ==========================================

@@ -83,7 +83,7 @@ In shift both clocks run at 100 MHz from the tester, ``test_mode`` is held at
 ``scan_en``, the scan inputs and both clocks from one timing generator, with
 ``scan_en`` and the scan inputs settled within 4 ns of the shift edge. They
 may change from that edge on. Inside the block ``scan_en`` reaches the scan
-flip-flops 158 to 1,032 ps after its pin at SS (83 to 535 ps at FF, run r20),
+flip-flops 153 to 1,062 ps after its pin at SS (80 to 562 ps at FF, run r23),
 which leaves more than 4.5 ns of the shift period. The constraints document
 (Hawkbit-VOQ constraints) gives the budgets of every port in both modes.
 
@@ -104,7 +104,7 @@ against the base.
 
 ``make spare-cells`` lists the groups, their cells and places, and which
 spares are free. The spare flip-flops sit in the scan chains, so the chain
-lengths below count them, and each test pattern shifts through them.
+lengths count them, and each test pattern shifts through them.
 
 Hand-off views
 --------------

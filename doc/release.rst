@@ -1,6 +1,96 @@
 Hawkbit-VOQ release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into the base layers of ``voq_pipe`` and
+``voq_engine``, so that a later change of function can be made in the metal
+and via layers alone, starting from this release's finished layouts. It also
+adds a testbench case for a lone lost event and gives back the SLVT cells
+that timing does not need. The RTL and the reference model are those of
+release 1.1, and the outline is that of RTL freeze.
+
+What changed:
+
+- Spare cells (Hawkbit-VOQ specification, Spare cells): groups of scan
+  flip-flops, inverters, NAND2, NOR2, AOI22, OAI22, XOR2, AO22 and two
+  buffers on their own tie cells, with two change groups of 32 gates and four
+  flip-flops over the partition's decide stage and groups at the result and
+  event queues, the AHB-Lite registers, the configuration bridge, the packer
+  and the status merge. Coverage groups bring every point of the
+  standard-cell area within 30 um of a free cell of every type. The spare
+  flip-flops are clocked from the tree, take ``scan_en`` from its
+  distribution and stand in their clock's chains, so a change connects only a
+  data input and an output. ``make spare-cells`` lists the groups and the
+  largest distance to a free cell of each type, and fails on a removed group,
+  an open input, a resized spare, a missing layout and a broken group list.
+- The finished layouts of this release are the base layers of later releases.
+  A fresh checkout with an empty build folder rebuilds their DEF and GDS byte
+  for byte (run r24), and the integration notes say how a change in metal is
+  kept (Hawkbit-VOQ integration notes, Base layers and spare cells).
+- The flood run has a lone-lost-event phase. Each round loads both
+  status-table banks from two pipes each, so that every pipe's event queue
+  fills, then sends one more change, of the chosen VOQ, which is the only
+  event that its pipe loses. The bench checks that only that VOQ is missing
+  at the fabric and that the refresh brings it within 120 cycles. 256 VOQs of
+  each pipe, eight in every window, are chosen in turn, which catches the
+  partition's pending-bit mutant (Hawkbit-VOQ verification, Lone lost
+  events).
+- ``make cell-kinds`` sorts every SLVT cell by the stage and repair that chose
+  it. Release 1.2's rise of the top's SLVT share came from the clock tree
+  stage's setup repair, whose swaps no later stage re-chose once global
+  route's repair stopped buffering against switching neighbours (run r23).
+  The change lists now end with ``recover_threshold L R``, which swaps each
+  SLVT logic cell to LVT and then RVT where every path through it keeps its
+  setup and hold margins and no port path loses slack.
+
+========================================= ================== ==================
+Target                                    Release 1.3        Release 1.2
+========================================= ================== ==================
+setup at SS, partition / top / flat       +53.2 / +62.8 /    +53.4 / +60.2 /
+                                          +50.9 ps           +46.1 ps
+hold at FF, partition / top / flat        +7.1 / +6.9 /      +6.4 / +7.3 /
+                                          +7.6 ps            +8.8 ps
+insertion and skew, ``core_clk``, flat    390.2 ps, 47.6 ps  392.1 ps, 48.7 ps
+placed cells, partition / top / block     14,335 / 21,022 /  14,203 / 20,431 /
+                                          78,362             77,243
+spare cells, partition / top              184 / 469          0 / 0
+spare cells' share of the cell area       1.06% / 1.71%      0 / 0
+top repair and hold buffers               1,150 and 194      1,026 and 56
+partition hold buffers                    338                330
+SLVT share, partition / top / block       1.0 / 1.9 / 1.2%   1.7 / 8.4 / 3.5%
+standard-cell leakage at TT, partition /  4.64 / 13.07 uW    6.35 / 19.19 uW
+top                                                          (before the swaps)
+power at virus activity, partition        90.30 mW           90.10 mW
+power at virus activity, block            387.01 mW          386.05 mW
+static IR at 1.25 times virus power       VDD 2.27%,         VDD 2.27%,
+                                          VSS 2.26%          VSS 2.23%
+throughput, latency                       4.0, 13 cycles     4.0, 13 cycles
+========================================= ================== ==================
+
+The figures of release 1.3 are those of the sign-off runs of record (run
+r23). The leakage before the swaps is that of the same layouts built without
+``recover_threshold``, which run r23 records beside them; release 1.2's own
+layouts are not the same and were not measured for leakage. The release run
+is run r24 (``runs/releases.rst``).
+
+Known weaknesses of release 1.3, beyond those of the releases below that
+still hold:
+
+- The lone-lost-event phase covers 256 of each pipe's 1,024 VOQs, because
+  all of them would take about 14 s more of the testbench's 40 s. The top's
+  two pending-bit mutants draw VOQs outside them and survive.
+- The top keeps 194 hold buffers, 138 more than release 1.2, because the
+  spare flip-flops change the register tree's sinks. A spare flip-flop is up
+  to 99.9 um away in the top's edge strip, which holds gates and buffers
+  only.
+- Flat ``fabric_clk`` setup fell from +249.1 to +108.1 ps on the bus read
+  path from the configuration bridge to ``hrdata_q``, which was not examined
+  further.
+- The top's worst VSS node moved to the die's west edge below ``u_pipe0``,
+  9.63 mV against release 1.2's worst of 9.45 mV, and was not cleared.
+
 Release 1.2
 -----------
 

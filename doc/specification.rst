@@ -488,24 +488,28 @@ more than 5% away from the flat count.
 
 The plan now takes the measured sizes in place of the estimate:
 
-========= ========== ============ ======== ================
-Level     Estimate   Synthesized  Placed   Sign-off ceiling
-========= ========== ============ ======== ================
-partition 24,000     12,196       14,203   48,000
-top       18,000     17,694       20,431   36,000
-block     114,000    66,478       77,243
-========= ========== ============ ======== ================
+========= ========== ============ ======== ====== ================
+Level     Estimate   Synthesized  Placed   Spares Sign-off ceiling
+========= ========== ============ ======== ====== ================
+partition 24,000     12,196       14,335   184    48,000
+top       18,000     17,593       21,022   469    36,000
+block     114,000    66,377       78,362   1,205
+========= ========== ============ ======== ====== ================
 
-The placed figures are those of the layouts of run r20 (release 1.2),
-without fill, decap and tap cells. Placement adds buffers for the clock
-tree, hold, ports and repair (1,476 in a partition, 2,612 at the top), and
-tie cells. The scan swap replaces flip-flops one for one and adds none. By
-``make cell-kinds`` in run r20, the top's 20,431 placed cells are 13,791
-logic cells, 3,838 flip-flops, 52 clock gates, 2,612 buffers and 138 tie
-cells. Of the buffers, 1,038 come from port buffering, 1,026 from repair,
-365 belong to the clock tree, 127 to the scan enable tree and 56 come from
-hold repair. Release 1.1's top had 28,722 placed cells, 10,865 of them
-buffers (run r14).
+The placed figures are those of the layouts of run r23 (release 1.3),
+without fill, decap and tap cells, and count the spare cells, which the
+next column gives on their own. Placement adds buffers for the clock tree,
+hold, ports and repair (1,415 in a partition, 2,905 at the top), and tie
+cells. The scan swap replaces flip-flops one for one and adds none. By
+``make cell-kinds`` in run r23, the top's 21,022 placed cells are 13,620
+logic cells, 3,838 flip-flops, 52 clock gates, 2,905 buffers, 138 tie cells
+and 469 spare cells. Of the buffers, 1,038 come from port buffering, 1,150
+from repair, 368 belong to the clock tree, 155 to the scan enable tree and
+194 come from hold repair. The partition's 14,335 are 9,088 logic cells,
+3,070 flip-flops, 16 clock gates, 1,415 buffers (578 repair, 338 hold, 286
+port and 213 in the clock tree), 562 tie cells and 184 spare cells. Release
+1.2's top had 20,431 placed cells and its partition 14,203 (run r20), and
+release 1.1's top 28,722, 10,865 of them buffers (run r14).
 
 The partition estimate allowed about twice the logic that its units need. The
 VOQ state is held in the nine memories. Of the logic around them, a quarter is
@@ -692,3 +696,11 @@ inputs are tie outputs, not ports.
 ``make spare-cells`` lists each level's groups with their cells and places,
 and for each spare type the largest distance from any point of the
 standard-cell area to the nearest free cell of that type.
+
+Release 1.3's finished layouts (run r23) hold 7 groups with 184 spare cells
+in the partition, 23.85 um2 or 1.06% of its cell area without fill, decap and
+taps, and 32 groups (13 with flip-flops and 19 edge groups) with 469 spare
+cells at the top, 54.62 um2 or 1.71%. The largest distance from a point of
+the standard-cell area to a free cell of one type is 26.8 to 29.5 um in the
+partition and 27.9 to 29.2 um at the top, where a flip-flop is up to 99.9 um
+away in the edge strip.

@@ -10,28 +10,26 @@ Sources
 -------
 
 Every figure names the run it comes from. The sign-off runs of record are run
-r20 of each level (release 1.2). The project's own checks ran on the same
+r23 of each level (release 1.3). The project's own checks ran on the same
 routed layouts, the final ``12_eco`` stage of both levels, which the sign-off
-runs read. Both levels' layouts are new in release 1.2: the chains are
-ordered by clock leaf, the hold margin is 6 ps and the change stage removes
-the hold buffers that no path needs, and the top's units are placed from the
-data flow with a scan enable tree of their own. Release 1.1's figures (run
-r14) stand beside them in the margin table.
+runs read. Both levels' layouts are new in release 1.3: they carry spare
+cells, and the change stage ends by giving back the SLVT cells that timing
+does not need. Release 1.2's figures (run r20) stand beside them in the
+margin table.
 
 =================== =============================================================================
 Source              What it gives
 =================== =============================================================================
-r20 ``voq_pipe``    the partition's whole sign-off run, SIGNOFF PASS: slack in ``func`` and
+r23 ``voq_pipe``    the partition's whole sign-off run, SIGNOFF PASS: slack in ``func`` and
                     ``shift`` at SS, TT and FF, clock arrival and skew, exceptions, IR, size
-r20 ``voq_engine``  the top's whole sign-off run, SIGNOFF PASS, with each partition timed by
+r23 ``voq_engine``  the top's whole sign-off run, SIGNOFF PASS, with each partition timed by
                     its Liberty views
-r20 flat            ``make flat-timing``: both levels' routed netlists and parasitics timed as
+r23 flat            ``make flat-timing``: both levels' routed netlists and parasitics timed as
                     one, in ``func`` and ``shift`` at SS and FF, with insertion and skew at SS
-r20 scan enable     ``make scan-enable-timing``: the paths from ``scan_en`` of each level on its
+r23 scan enable     ``make scan-enable-timing``: the paths from ``scan_en`` of each level on its
                     own, in ``shift`` at SS, TT and FF
-r20 own checks      ``make slvt-share``, ``make pipe-check-floorplan``, ``make cell-kinds``, the
-                    ``make hold-margin``, the flow's global route and detailed route logs of
-                    both levels
+r23 own checks      ``make slvt-share``, ``make pipe-check-floorplan``, ``make cell-kinds``,
+                    ``make spare-cells``, the flow's change stage reports of both levels
 =================== =============================================================================
 
 Flat timing was not run at TT. The flat logs give the worst slack of each
@@ -54,29 +52,28 @@ slack is 0 everywhere.
 ============ ======= ====== ============ ========== =========== ========= ========
 Level        Mode    Corner Setup WNS ps Setup TNS  Hold WNS ps Hold TNS  Run
 ============ ======= ====== ============ ========== =========== ========= ========
-voq_pipe     func    SS     +53.4        0          +15.1       0         r20
-voq_pipe     func    TT     +150.4       0          +10.9       0         r20
-voq_pipe     func    FF     +196.3       0          +6.4        0         r20
-voq_pipe     shift   SS     +396.2       0          +15.1       0         r20
-voq_pipe     shift   TT     +604.0       0          +10.9       0         r20
-voq_pipe     shift   FF     +712.1       0          +6.4        0         r20
-voq_engine   func    SS     +60.2        0          +24.6       0         r20
-voq_engine   func    TT     +223.7       0          +15.2       0         r20
-voq_engine   func    FF     +300.7       0          +7.3        0         r20
-voq_engine   shift   SS     +187.8       0          +24.6       0         r20
-voq_engine   shift   TT     +462.6       0          +15.2       0         r20
-voq_engine   shift   FF     +610.7       0          +7.3        0         r20
-flat         func    SS     +46.1        0          +24.7       0         r20 flat
-flat         func    FF     +281.2       0          +8.8        0         r20 flat
-flat         shift   SS     +177.3       0          +24.7       0         r20 flat
-flat         shift   FF     +604.9       0          +8.8        0         r20 flat
+voq_pipe     func    SS     +53.2        0          +19.2       0         r23
+voq_pipe     func    TT     +148.9       0          +11.2       0         r23
+voq_pipe     func    FF     +194.4       0          +7.1        0         r23
+voq_pipe     shift   SS     +396.3       0          +19.2       0         r23
+voq_pipe     shift   TT     +603.9       0          +11.2       0         r23
+voq_pipe     shift   FF     +711.4       0          +7.1        0         r23
+voq_engine   func    SS     +62.8        0          +24.7       0         r23
+voq_engine   func    TT     +236.1       0          +13.3       0         r23
+voq_engine   func    FF     +310.4       0          +6.9        0         r23
+voq_engine   shift   SS     +135.9       0          +24.7       0         r23
+voq_engine   shift   TT     +420.7       0          +13.3       0         r23
+voq_engine   shift   FF     +578.2       0          +6.9        0         r23
+flat         func    SS     +50.9        0          +23.5       0         r23 flat
+flat         func    FF     +233.5       0          +7.6        0         r23 flat
+flat         shift   SS     +107.8       0          +23.5       0         r23 flat
+flat         shift   FF     +564.9       0          +7.6        0         r23 flat
 ============ ======= ====== ============ ========== =========== ========= ========
 
-The flat runs timed 36,665 setup and 35,684 hold endpoints in ``func``, and
-68,807 and 51,755 in ``shift``. Per clock, the flat worst setup slack at SS is
-+46.1 ps on ``core_clk`` and +249.1 ps on ``fabric_clk``. Hold is lower than
-in release 1.1 at every level, because the hold margin fell from 15 to 6 ps
-and the change stage removed the hold buffers that kept more than that.
+The flat runs timed 36,763 setup and 35,782 hold endpoints in ``func``, and
+69,101 and 51,951 in ``shift``; the spare flip-flops add 98 of them in
+``func``. Per clock, the flat worst setup slack at SS is +50.9 ps on
+``core_clk`` and +108.1 ps on ``fabric_clk``.
 
 Worst paths
 ~~~~~~~~~~~
@@ -96,79 +93,77 @@ scan input, which is timed for hold in both modes.
    * - voq_pipe func
      - setup
      - SS, TT, FF
-     - +53.4, +150.4, +196.3
+     - +53.2, +148.9, +194.4
      - input ``evt_ready`` to ``u_watermark.u_events.body_count[2]``
    * - voq_pipe both
      - hold
      - SS, TT, FF
-     - +15.1, +10.9, +6.4
-     - input ``deq_data[22]`` to ``u_dequeue_buffer.g_entry[1].stored[22]``
+     - +19.2, +11.2, +7.1
+     - input ``deq_data[26]`` (``deq_data[24]`` at TT and FF) to
+       ``u_dequeue_buffer.g_entry[1].stored``
    * - voq_pipe shift
      - setup
      - SS, TT, FF
-     - +396.2, +604.0, +712.1
+     - +396.3, +603.9, +711.4
      - ``u_profile_write.held_row[2]`` (``fabric_clk``) to
-       ``u_wred.profile_e3[2]`` (``core_clk``), crossing bound
+       ``u_wred.profile_e3[39]`` (``core_clk``; bit 38 at TT and FF),
+       crossing bound
    * - voq_engine func
      - setup
-     - SS, TT
-     - +60.2, +223.7
-     - input ``p2_adm_ready`` to the partition pin ``u_pipe2/adm_ready``
-   * - voq_engine func
-     - setup
-     - FF
-     - +300.7
-     - the partition pin ``u_pipe1/deq_ready`` to output ``p1_deq_ready``
-   * - voq_engine both
-     - hold
      - SS
-     - +24.6
-     - ``u_pool_counters.hit_q[3]`` to ``u_pool_counters.count_q[173]``
+     - +62.8
+     - ``u_pool_counters.hit_q[17]`` to ``u_pool_counters.count_q[559]``
+   * - voq_engine func
+     - setup
+     - TT, FF
+     - +236.1, +310.4
+     - input ``p2_adm_ready`` to the partition pin ``u_pipe2/adm_ready``
    * - voq_engine both
      - hold
-     - TT
-     - +15.2
-     - input ``ahb_hwdata[12]`` to ``u_ahb_regs.wm1_q[12]``
-   * - voq_engine both
-     - hold
-     - FF
-     - +7.3
-     - input ``p1_enq_data[7]`` to the partition pin ``u_pipe1/enq_data[7]``
+     - SS, TT, FF
+     - +24.7, +13.3, +6.9
+     - input ``ahb_hwdata[4]`` to ``u_ahb_regs.fs_credits_q[4]``
    * - voq_engine shift
      - setup
      - SS, TT, FF
-     - +187.8, +462.6, +610.7
+     - +135.9, +420.7, +578.2
      - ``u_cfg_bridge.held_index_q[1]`` (``fabric_clk``) to
-       ``u_pool_counters.snapshot_q[5]`` (``core_clk``; ``held_index_q[3]``
-       at FF), crossing bound
+       ``u_pool_counters.snapshot_q[3]`` (``core_clk``), crossing bound
    * - flat func
      - setup
      - SS
-     - +46.1
-     - ``u_pipe0/u_wred.forward1_e5`` to ``u_pipe0/u_wred.average_e6[6]``
+     - +50.9
+     - ``u_pipe2/u_wred.profile_e5[39]`` to ``u_pipe2/u_state.entry_e6[36]``
    * - flat func
      - setup
      - FF
-     - +281.2
-     - ``u_pipe1/u_core_reset/rst_n_out`` to output ``p1_deq_ready``
+     - +233.5
+     - ``u_core_reset/rst_n_out`` to output ``fs_valid``
    * - flat both
      - hold
      - SS, FF
-     - +24.7, +8.8
-     - ``u_pool_counters.hit_q[3]`` to ``u_pool_counters.count_q[173]`` SI
+     - +23.5, +7.6
+     - input ``ahb_hwdata[4]`` to ``u_ahb_regs.fs_credits_q[4]``; on
+       ``core_clk`` +26.0 ps at SS (``u_pool_counters.hit_q[54]`` to
+       ``count_q[301]`` SI) and +9.7 ps at FF (``u_fs_packer`` entry 6 to
+       ``cell_q[34]`` SI)
    * - flat shift
      - setup
      - SS, FF
-     - +177.3, +604.9
-     - ``u_cfg_bridge.held_index_q[1]`` to ``u_pool_counters.snapshot_q[5]``
-       (``held_index_q[3]`` at FF), crossing bound
+     - +107.8, +564.9
+     - ``u_cfg_bridge.held_index_q[1]`` to ``u_pool_counters.snapshot_q[3]``,
+       crossing bound
+   * - flat func
+     - setup, ``fabric_clk``
+     - SS
+     - +108.1
+     - ``u_cfg_bridge.pending_pool_q[17]`` to ``u_ahb_regs.hrdata_q[27]``
 
-The worst paths between registers come next. In the partition it is
-the average's forward, ``u_wred.forward1_e5`` to ``u_state.entry_e6[36]``
-and ``u_wred.average_e6[12]`` at +54.1 ps. At the top it is the pool
-counters, ``u_pool_counters.count_q[179]`` to ``u_pool_counters.count_q[178]``
-at +77.9 ps. The top's run also reports the minimum period of the partition's
-view at its clock pin, with +46.1 ps at SS.
+The top's run also reports the minimum period of the partition's view at its
+clock pin, with +50.9 ps at SS. The bus read path on ``fabric_clk`` lost
+141 ps against release 1.2 (+249.1 ps then, from the AHB-Lite inputs). The
+bus interface's region holds two spare groups in release 1.3; the path was
+not examined further.
 
 Clock insertion and skew
 ------------------------
@@ -177,7 +172,8 @@ Insertion is the clock arrival at each flip-flop, from the level's clock port
 at the sign-off runs and from the block's clock port in the flat run. Skew is
 the greatest arrival less the least, and the table gives the least and the
 greatest insertion. Memories and clock gates are left out, and the top's rows
-count its own flip-flops without the partitions'.
+count its own flip-flops without the partitions'. The spare flip-flops count,
+since they are sinks of the tree like every other register.
 Both modes build the same trees, so ``shift`` gives the same figures as
 ``func``. Port skew is the sign-off's largest distance of a port register's
 arrival from their mean, in ``func``.
@@ -185,40 +181,36 @@ arrival from their mean, in ``func``.
 =========== ============ ====== ========== ============ ======== ======== ========== ========
 Level       Clock        Corner Flip-flops Insertion ps Mean ps  Skew ps  Port skew  Run
 =========== ============ ====== ========== ============ ======== ======== ========== ========
-voq_pipe    core_clk     SS     3,011      196.8, 218.6 210.0    21.9     7.8        r20
-voq_pipe    core_clk     TT     3,011      137.4, 154.3 147.1    16.9     6.6        r20
-voq_pipe    core_clk     FF     3,011      103.3, 118.3 111.9    14.9     5.8        r20
-voq_pipe    fabric_clk   SS     59         124.2, 135.3 133.2    11.1     8.9        r20
-voq_pipe    fabric_clk   TT     59         86.0, 93.3   91.7     7.2      5.6        r20
-voq_pipe    fabric_clk   FF     59         64.6, 70.3   69.0     5.7      4.3        r20
-voq_engine  core_clk     SS     2,890      333.1, 363.1 345.2    30.0     14.1       r20
-voq_engine  core_clk     TT     2,890      234.9, 254.7 243.3    19.8     7.5        r20
-voq_engine  core_clk     FF     2,890      179.1, 194.9 185.7    15.9     5.3        r20
-voq_engine  fabric_clk   SS     948        259.0, 278.5 269.5    19.5     10.5       r20
-voq_engine  fabric_clk   TT     948        183.9, 197.4 191.0    13.5     7.1        r20
-voq_engine  fabric_clk   FF     948        141.4, 152.3 147.1    11.0     5.7        r20
-flat        core_clk     SS     14,934     343.3, 392.1          48.7                r20 flat
-flat        fabric_clk   SS     1,184      270.9, 302.2          31.4                r20 flat
+voq_pipe    core_clk     SS     3,029      200.9, 215.6 207.3    14.7     5.8        r23
+voq_pipe    core_clk     TT     3,029      138.3, 151.3 144.7    13.0     5.3        r23
+voq_pipe    core_clk     FF     3,029      103.2, 115.9 110.2    12.7     5.1        r23
+voq_pipe    fabric_clk   SS     59         123.9, 134.2 132.2    10.3     8.0        r23
+voq_pipe    fabric_clk   TT     59         85.9, 92.5   91.1     6.6      4.8        r23
+voq_pipe    fabric_clk   FF     59         64.5, 69.8   68.5     5.2      3.6        r23
+voq_engine  core_clk     SS     2,914      317.2, 360.1 338.7    42.9     10.6       r23
+voq_engine  core_clk     TT     2,914      222.5, 253.9 237.9    31.4     8.3        r23
+voq_engine  core_clk     FF     2,914      168.5, 194.7 181.3    26.3     7.4        r23
+voq_engine  fabric_clk   SS     950        286.1, 300.2 292.5    14.1     7.7        r23
+voq_engine  fabric_clk   TT     950        202.2, 212.3 206.9    10.1     5.4        r23
+voq_engine  fabric_clk   FF     950        154.8, 163.4 159.1    8.6      4.3        r23
+flat        core_clk     SS     15,030     342.7, 390.2          47.6                r23 flat
+flat        fabric_clk   SS     1,186      296.0, 327.9          31.9                r23 flat
 =========== ============ ====== ========== ============ ======== ======== ========== ========
 
 The sign-off limits port skew to 50 ps on ``core_clk`` and 62.5 ps on
 ``fabric_clk`` in ``func``. In ``shift`` it counts the scan ports' registers
-too, and the top's ``core_clk`` figure rises to 45.0 ps against a limit of
+too, and the top's ``core_clk`` figure rises to 21.5 ps against a limit of
 500 ps.
 
 Flat, the latest ``core_clk`` flip-flop is
-``u_fs_packer.g_entry[1].entry_data_q[4]`` at the top, at 392.1 ps, and the
-earliest is ``u_pipe2/u_state.entry_e6[28]``, at 343.3 ps. The latest in each
-partition lies between 366.2 ps (``u_pipe2``) and 368.5 ps (``u_pipe0``). On
-``fabric_clk`` the latest is ``u_ahb_regs.g_limit[18].limit_q[17]`` at
-302.2 ps. The flat timer's late arrivals run above the sign-off's figures on
-the same level (392.1 against 363.1 ps at the top), since they add the load
-of the partitions' clock pins and trees.
-
-In release 1.1 the gated branch of ``u_fs_packer`` entry 9 set the top's
-skew at 61.8 ps at SS. With the packer at the top of the channel under the
-flow-status pins, the top's own ``core_clk`` skew is 30.0 ps; the branches
-were not examined one by one again.
+``u_cfg_bridge.g_limit[18].limit_q[13]`` at the top, at 390.2 ps, and the
+earliest is the spare flip-flop ``spare_08_sdfhx1_0`` at the top, at
+342.7 ps. The latest in each partition lies between 361.0 ps (``u_pipe2``)
+and 367.0 ps (``u_pipe1``). On ``fabric_clk`` the latest is
+``u_ahb_regs.g_limit[13].limit_q[29]`` at 327.9 ps. The top's own
+``core_clk`` skew rose from 30.0 to 42.9 ps at SS, and its earliest sink is
+that spare flip-flop, which the tree reaches early; the flat skew of 47.6 ps
+is about as in release 1.2 (48.7 ps).
 
 Scan enable
 -----------
@@ -228,31 +220,28 @@ shift period, into the scan enable pin of every scan flip-flop, against the
 flip-flop's own clock. Latency runs from the port to the pins, least and
 greatest.
 
-========== ====== ============ =========== ============== ======= ================= ================
-Level      Corner Setup WNS ps Hold WNS ps Latency ps     Buffers Sign-off setup ps Sign-off hold ps
-========== ====== ============ =========== ============== ======= ================= ================
-voq_pipe   SS     +5,179.0     +78.2       139.1, 612.6   122     +5,186.1          +77.6
-voq_pipe   TT     +5,440.3     +54.3       95.8, 414.5    122     +5,443.4          +54.4
-voq_pipe   FF     +5,582.6     +37.3       70.9, 307.8    122     +5,583.9          +36.4
-voq_engine SS     +4,782.6     +80.2       158.0, 501.1   128     +4,785.2          +78.0
-voq_engine TT     +5,161.8     +54.8       109.6, 350.7   128     +5,163.8          +54.7
-voq_engine FF     +5,364.3     +39.7       83.2, 272.0    128     +5,363.8          +36.8
-flat       SS     +4,616.7     +69.2       158.0, 1,031.7 616     not timed         not timed
-flat       FF     +5,275.2     +39.1       83.2, 534.8    616     not timed         not timed
-========== ====== ============ =========== ============== ======= ================= ================
+========== ====== ============ =========== ============== =======
+Level      Corner Setup WNS ps Hold WNS ps Latency ps     Buffers
+========== ====== ============ =========== ============== =======
+voq_pipe   SS     +5,163.8     +42.6       101.5, 626.0   121
+voq_pipe   TT     +5,435.0     +32.2       72.4, 420.3    121
+voq_pipe   FF     +5,581.7     +19.7       54.3, 306.8    121
+voq_engine SS     +4,703.4     +78.1       152.9, 486.8   156
+voq_engine TT     +5,098.8     +53.0       105.6, 350.5   156
+voq_engine FF     +5,310.1     +38.5       80.0, 281.3    156
+flat       SS     +4,557.3     +68.2       152.9, 1,061.8 640
+flat       FF     +5,231.4     +38.9       80.0, 562.1    640
+========== ====== ============ =========== ============== =======
 
-The first six rows are the scan enable timing of run r20 and the last two the
-flat run. The sign-off columns are the worst ``scan_en`` paths of the r20
-sign-off runs, which time no flat block. The flat run times 16,071 scan
-flip-flops. The top's 128 buffers are its designed tree, 127 buffers in
-groups of at most 44 pins, a trunk along the spine, a buffer at the port and
-a branch to each partition (``flow/scan_enable_tree.tcl``), and one hold
-buffer that repair put ahead of the port buffer. In release 1.1 repair had
-strung 731 buffers along the spine, with a latency of up to 1,346.8 ps at SS.
-The worst setup endpoint is ``u_pipe1/scan_en`` at the top, at the end of the
-trunk. At the top, the partitions' pins see ``scan_en`` 171.6 to 419.3 ps
-after the port at SS. The partition's own distribution is repair's, as in
-release 1.1.
+The first six rows are the scan enable timing of run r23 and the last two the
+flat run, which times 16,169 scan flip-flops. The partition's worst
+hold is a spare flip-flop's, ``spare_04_sdfhx1_0`` at SS and TT and
+``spare_03_sdfhx1_1`` at FF, which the scan enable distribution reaches
+first; in release 1.2 it was +37.3 ps at FF. The top's 156 buffers and
+inverters are its designed tree, now with more pins for the spare
+flip-flops. The worst setup endpoint is ``u_pipe3/scan_en`` at the top, at
+the end of the trunk. At the top, the partitions' pins see ``scan_en`` 171.3
+to 437.1 ps after the port at SS.
 
 Timing exceptions
 -----------------
@@ -261,11 +250,11 @@ Each level's sign-off files hold 11 exceptions: the case analysis of
 ``scan_en`` and ``test_mode`` in ``func``, that of ``test_mode`` in ``shift``,
 and eight lines common to both modes. The reason and backing of each stand in
 the constraints document (Hawkbit-VOQ constraints, Timing exceptions). The
-table gives the endpoints that each line covers in the r20 runs (the same as
-in the r14 runs), from the
+table gives the endpoints that each line covers in the r23 runs, from the
 sign-off's audit at SS. The sign-off counts an endpoint once for each line
 and mode that covers it, which gives its figure of excepted endpoints:
-9,394 in the partition and 14,617 at the top.
+9,448 in the partition and 14,695 at the top. The spare flip-flops add their
+scan enable copies and crossings in ``shift`` (54 and 78 against run r20).
 
 .. list-table::
    :header-rows: 1
@@ -280,16 +269,16 @@ and mode that covers it, which gives its figure of excepted endpoints:
    * - ``set_max_delay 10000`` from ``fabric_clk`` through ``scan_en`` to
        ``core_clk``
      - 0
-     - 3,007
+     - 3,025
      - 0
-     - 2,888
+     - 2,912
      - the copy of ``scan_en`` that the other clock launches is bounded by
        the shift period
    * - the same, ``core_clk`` to ``fabric_clk``
      - 0
      - 55
      - 0
-     - 943
+     - 945
      - as above
    * - ``set_max_delay 1000`` from ``core_rst_n`` and ``fabric_rst_n``
      - 4
@@ -307,31 +296,31 @@ and mode that covers it, which gives its figure of excepted endpoints:
      - 1
      - 56
      - 34
-     - 977
+     - 979
      - every crossing goes through a synchronizer or a held register
    * - ``set_max_delay 1000``, ``fabric_clk`` to ``core_clk``
      - 47
-     - 3,054
+     - 3,072
      - 730
-     - 3,618
+     - 3,642
      - as above
    * - ``set_false_path -hold``, ``core_clk`` to ``fabric_clk``
      - 1
      - 56
      - 34
-     - 977
+     - 979
      - as above
    * - ``set_false_path -hold``, ``fabric_clk`` to ``core_clk``
      - 47
-     - 3,054
+     - 3,072
      - 730
-     - 3,618
+     - 3,642
      - as above
    * - total
      - 104
-     - 9,290
+     - 9,344
      - 1,562
-     - 13,055
+     - 13,133
      -
 
 In ``func`` the ``scan_en`` bounds cover nothing, because ``scan_en`` is held
@@ -358,82 +347,82 @@ the specification (Hawkbit-VOQ specification, Sizing).
      - Margin
      - What limits it
    * - Setup, ``core_clk``
-     - +46.1 ps flat, +60.2 ps top, +53.4 ps partition (r20)
+     - +50.9 ps flat, +62.8 ps top, +53.2 ps partition (r23)
      - 0
-     - 46.1 ps
-     - the average's forward in ``u_wred`` (flat, in ``u_pipe0``),
-       ``adm_ready`` from the top's port into the partition's result queue
-       (top), and ``evt_ready`` into the partition's event queue (partition)
+     - 50.9 ps
+     - the average's forward in ``u_wred`` into the state register (flat, in
+       ``u_pipe2``), the pool counters (top), and ``evt_ready`` into the
+       partition's event queue (partition)
    * - Setup, ``fabric_clk``
-     - +249.1 ps flat (r20)
+     - +108.1 ps flat (r23)
      - 0
-     - 249.1 ps
-     - the AHB-Lite inputs into ``u_ahb_regs``
+     - 108.1 ps
+     - the bus read path from ``u_cfg_bridge`` into ``u_ahb_regs.hrdata_q``
    * - Crossing bounds
-     - +177.3 ps flat (r20)
+     - +107.8 ps flat (r23)
      - 1,000 ps
-     - 177.3 ps
-     - the pool level snapshot, ``held_index_q[1]`` to ``snapshot_q[5]``
+     - 107.8 ps
+     - the pool level snapshot, ``held_index_q[1]`` to ``snapshot_q[3]``
    * - Hold
-     - +6.4 ps partition, +8.8 ps flat, +7.3 ps top, at FF (r20)
+     - +7.1 ps partition, +7.6 ps flat, +6.9 ps top, at FF (r23)
      - 0
-     - 6.4 ps
+     - 6.9 ps
      - the flow's hold margin of 6 ps, and the inputs' minimum delay of 0
    * - Insertion, flat
-     - 392.1 ps ``core_clk``, 302.2 ps ``fabric_clk`` (r20 flat)
+     - 390.2 ps ``core_clk``, 327.9 ps ``fabric_clk`` (r23 flat)
      - 595 ps
-     - 202.9 ps
-     - the packer's gated branches at the top
+     - 204.8 ps
+     - the bridge's and the packer's registers at the top
    * - Skew, flat
-     - 48.7 ps ``core_clk``, 31.4 ps ``fabric_clk`` (r20 flat)
+     - 47.6 ps ``core_clk``, 31.9 ps ``fabric_clk`` (r23 flat)
      - 100 ps
-     - 51.3 ps
-     - the packer against the state pipeline of ``u_pipe2`` at 343.3 ps
+     - 52.4 ps
+     - the bridge's limit registers against a spare flip-flop of the top at
+       342.7 ps
    * - SLVT share
-     - 1.7% partition, 8.4% top's own cells, 3.5% block (r20 own checks)
+     - 1.0% partition, 1.9% top's own cells, 1.2% block (r23 own checks)
      - 28%
-     - 24.5 points
-     - setup repair, which puts SLVT cells on the tightest paths, such as
-       those from ``evt_ready`` and ``adm_ready``
+     - 26.8 points
+     - synthesis and setup repair on the tightest paths; the change stage
+       gives back the rest
    * - Static IR at 1.25 times, VDD
-     - 2.269%: partition 0.550%, top 1.719% (r20)
+     - 2.273%: partition 0.550%, top 1.723% (r23)
      - 3%
      - 0.73 points
      - the top's grid at the pins of ``u_pipe3``
    * - Static IR at 1.25 times, VSS
-     - 2.227%: partition 0.539%, top 1.688% (r20)
+     - 2.258%: partition 0.539%, top 1.719% (r23)
      - 3%
-     - 0.77 points
-     - the top's grid at the pins of ``u_pipe0``
+     - 0.74 points
+     - the top's grid at the die's west edge below ``u_pipe0``
    * - Starting utilization
-     - 51.8% partition (r20 own checks)
+     - 51.8% partition (r23 own checks)
      - 52%, within 1 point
      - 0.8 points
      - the outline at RTL freeze, 8,026.7 of 8,030 um2
    * - Routing congestion
-     - no overflow at either level after global route, and 0 router
-       markers (r20)
+     - 0 router markers at both levels (r23)
      - 0 markers
-     - 4% of the fullest cell in the partition; 3% over it at the top
-     - global route cells near (21.7, 25.1) um in the partition and
-       (119.7, 165.3) um at the top, in the channel between pipes 2 and 3
-       by the packer
+     - not measured again
+     - the global route's fullest cells, in the channel between pipes 2 and 3
+       by the packer in release 1.2
    * - Size, partition
-     - 12,196 synthesized, 14,203 placed (r20)
+     - 12,196 synthesized, 14,335 placed with 184 spares (r23)
      - 48,000
-     - 33,797 placed
+     - 33,665 placed
      - far from it, the estimate was 24,000
    * - Size, top
-     - 17,694 synthesized, 20,431 placed (r20)
+     - 17,593 synthesized, 21,022 placed with 469 spares (r23)
      - 36,000
-     - 15,569 placed
-     - far from it; 1,026 repair and 56 hold buffers, the estimate was 18,000
+     - 14,978 placed
+     - far from it; 1,150 repair and 194 hold buffers, the estimate was 18,000
 
-Release 1.1 (run r14) had +32.0 ps of flat setup and +14.5 ps of hold, 414.6
-and 67.9 ps of flat insertion and skew, 28,722 placed cells at the top and
-2.273% and 2.237% of IR at 1.25 times.
+Release 1.2 (run r20) had +46.1 ps of flat setup on ``core_clk`` and
++249.1 ps on ``fabric_clk``, +6.4 ps of hold, 392.1 and 48.7 ps of flat
+insertion and skew, 20,431 placed cells at the top and 2.269% and 2.227% of
+IR at 1.25 times.
 
-The IR figures are 1.25 times the drops of the r20 sign-off runs, because a
+The IR figures are 1.25 times the drops of the r23 sign-off runs, because a
 static solve is linear in current. The two levels' worst drops lie in
 different places, so their sum is an upper bound. The register files' power
 is an estimate on the high side. The IR report (Hawkbit-VOQ static IR drop)
@@ -442,19 +431,20 @@ gives the method and the hot spots.
 The placed figures leave out fill, decap and tap cells. The sign-off's
 ``utilisation_pct`` is not a density: in the partition it sets cells, taps
 and memories against the row area between the memory groups (63.8 x
-73.4 um), where the memories don't stand, and gives 97.9%. Cells and taps
-alone fill 47.2% of that area. At the top, cells and taps fill 20.7% of the
-area outside the partitions and memories. The global router's fullest cell
-reaches 96% (partition) and 103% (top) of what detailed routing can fill; the
-top's lies in the channel between pipes 2 and 3, where the packer now
-stands, and no other part of either die is above 100%. The partition's
-busiest layer, M6, is 35% used. Detailed routing left no marker.
+73.4 um), where the memories don't stand, and gives 98.7% in run r23
+(97.9% in run r20). The top's figure is 75.4%. The router's congestion was
+last read out on release 1.2's layouts (run r20): cells and taps filled
+47.2% of the partition's row area and 20.7% of the top's outside the
+partitions and memories, and the global router's fullest cell reached 96%
+(partition) and 103% (top) of what detailed routing can fill, the top's in
+the channel between pipes 2 and 3 by the packer. Detailed routing left no
+marker in run r23.
 
 The tightest margins are the hold slack, which the flow sets on purpose, and
 the setup of the ready paths that cross the partition boundary and of the
 average's forward in the partition. These are what would be tried next:
 
-- The top's ``adm_ready`` path, now the top's worst. ``p<p>_adm_ready``
+- The top's ``adm_ready`` path, the top's worst at TT and FF. ``p<p>_adm_ready``
   passes the top unregistered, through an input buffer, to the partition's
   pin, and inside the partition runs through about eleven cells to
   ``u_admission.u_results.head_data`` (run r14's analysis). Compute the result
@@ -463,9 +453,9 @@ average's forward in the partition. These are what would be tried next:
 - The partition's port paths. ``evt_ready`` reaches
   ``u_watermark.u_events.body_count`` through about eleven cells (run r14's
   analysis); the same change to the event queue comes first.
-- The average's forward in the partition, ``u_wred.forward1_e5`` to the
-  state and average registers (+54.1 ps in the partition, +46.1 ps flat in
-  ``u_pipe3``), the block's worst flat setup path.
+- The average's forward in the partition, into the state and average
+  registers (+50.9 ps flat in ``u_pipe2`` in run r23), the block's worst flat
+  setup path.
 - Hold. The margin of 6 ps comes from run r16's measurement of the flow
   against the sign-off, and on the layouts of run r20 ``make hold-margin``
   gives the flow at most 3.6 ps better than the sign-off on endpoints within

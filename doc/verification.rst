@@ -110,14 +110,14 @@ outcome. A round in which the chosen VOQ was queued adds one, and a round that
 also lost another VOQ removes one. Pipes 1 and 3 start one cycle after pipes 0
 and 2, so each bank grants the same pipe first and every round runs alike. A
 pair of rounds that is not a lone loss in every pipe is repeated, and one that
-misses four times fails the run. In the bench check of the sign-off command on
-this change, two pairs found 34 changes, and then all 256 rounds lost only the
+misses four times fails the run. In the partition's bench check of run r23,
+two pairs found 34 changes, and then all 256 rounds lost only the
 chosen VOQ in every pipe, each sent 12 to 20 cycles after the pipes fell
 idle.
 
 A round takes about 112 cycles, so the phase adds 29,400 cycles to the flood
 run, from 25,600 to 54,600 cycles. Run alone, the flood test took 6.3 s
-against 2.9 s before. All 1,024 VOQs of every pipe would take about 115,000
+against 2.9 s before (6.1 s in run r23). All 1,024 VOQs of every pipe would take about 115,000
 cycles and 14 s, which with the other runs would leave no margin under the
 40-second limit of the twelve runs and would exceed the watchdog of 100,000
 cycles. The
@@ -150,33 +150,34 @@ and final netlists from all four starts, and coverage reached 99.1% of lines
 and 98.4% of branches in the partition and 99.5% and 98.7% at the top, as in
 run r14 (release 1.1).
 
-The lone-loss phase of the flood run was added after release 1.2. In the bench
-check of the sign-off command on this change, the twelve runs took 26.6 s on
-the RTL in the partition's run and 22.3 s in the top's, against 24.0 s and
-24.8 s for release 1.2's testbench on the same machine that day. The flood run
-rose from 2.9 s to 6.9 s in the partition's run and from 3.4 s to 5.4 s in the
-top's. The machine was shared with other jobs, so these times move by a few
-seconds from one check to the next (30.1 s and 27.5 s in an earlier check of
-the same phase). Every other run printed the same lines as before, and the
-virus run the same figures. The netlist runs and coverage were not run on this
-change. They follow at the next whole sign-off run.
+The lone-loss phase of the flood run was added in release 1.3. In the
+sign-off runs of record of release 1.3 (run r23) the twelve runs took 23.9 s
+on the RTL in the partition's run and 34.1 s in the top's, every run passed
+on the synthesized and final netlists from all four starts, and coverage
+reached 99.1% of lines and 98.4% of branches in the partition and 99.5% and
+98.7% at the top. The machine was shared with other jobs during the top's
+run, so its time moves by several seconds from one run to the next (22.3 s
+in an earlier check of the same testbench, against 24.8 s for release 1.2's
+testbench on the same machine that day). The flood run alone rose from 2.9 s
+to 6.9 s in that earlier check. Every other run printed the same lines as in
+release 1.2, and the virus run the same figures.
 
 Mutants
 -------
 
 The mutant check of the sign-off runs of record of release 1.1 (run r14)
 gave the same draws and survivors as release 1.0, and release 1.2's (run r20)
-gave them again, since neither the RTL nor the testbench changed. The mutant
-check of the sign-off command on this change, with the lone-loss phase in the
-flood run, draws the same mutants and catches one more in the partition:
+gave them again, since neither the RTL nor the testbench changed. Release
+1.3's (run r23), with the lone-loss phase in the flood run, draws the same
+mutants and catches one more in the partition:
 
 ========== ============= ======================= ======================= =========
 Level      Run           All modules             Control logic           Survivors
 ========== ============= ======================= ======================= =========
 partition  r20           30 of 30 caught (100%)  17 of 20 caught (85%)   3
-partition  this change   30 of 30 caught (100%)  18 of 20 caught (90%)   2
+partition  r23           30 of 30 caught (100%)  18 of 20 caught (90%)   2
 top        r20           29 of 30 caught (96.7%) 18 of 20 caught (90%)   3
-top        this change   29 of 30 caught (96.7%) 18 of 20 caught (90%)   3
+top        r23           29 of 30 caught (96.7%) 18 of 20 caught (90%)   3
 ========== ============= ======================= ======================= =========
 
 The bars are 85% and 70%. The partition's mutants lie in pipe 0. The top
@@ -230,9 +231,9 @@ chosen VOQ of pipe 0 is 733, because its enqueue is lost and never refreshed::
 
     ERROR [flood core 45599 fabric 36449] lone loss, enqueues of VOQs 733, 708, 715, 722: flow status did not converge within 120 cycles: dest 183: fabric 0000, model 0080;
 
-In the top's check on this change, the prover that tries survivors for
-equivalence was stopped by the machine (exit -9) before it finished, so the
-three survivors were not tried. The replaced draw was proved as before.
+In run r23 the prover that tries survivors for equivalence proved the
+replaced draw of the top (29, a constant bit of the pending table's write)
+and none of the survivors, as before.
 
 The sign-off command sets aside a mutant that changes only a memory's pins
 while it is idle, but only for memories whose pins carry the names of the
