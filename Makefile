@@ -547,6 +547,9 @@ top-ir: top-bumps $(BUILD)/pipe/reports/ir_power.txt $(BUILD)/top/$(IR_STAGE).od
 # Scan shift and reset simulations
 include scripts/checks.mk
 
+# Mask list of a metal change
+include scripts/mask_list.mk
+
 # Synthesized cells by unit
 include tools/unit_cells.mk
 
