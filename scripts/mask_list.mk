@@ -26,11 +26,11 @@ mask-list: $(BASE_GDS_pipe) $(CHANGED_GDS_pipe) $(BASE_GDS_top) $(CHANGED_GDS_to
 	exit $$status
 
 # Bad copies of the partition's base must each fail: a shape added on Active,
-# one on V0, one on a layer without a name, the top cell renamed, a file cut
-# short, and the base itself where a change is expected. A copy with one
+# one on V0, one on a layer without a name, a flip-flop moved, the top cell
+# renamed, a file cut short, and the base itself where a change is expected. A copy with one
 # added M3 shape must pass and list M3 alone.
 MASK_LIST_FAILS = $(BUILD)/mask_list_fails
-MASK_LIST_CASES = active v0 m3 unnamed renamed unreadable
+MASK_LIST_CASES = active v0 m3 unnamed moved renamed unreadable
 
 # mask_list_fails_check CASE,WHAT,FAILURE,CHANGED: the list of the case's copy,
 # or of CHANGED where given, against the base must fail and print FAILURE
@@ -54,6 +54,7 @@ mask-list-fails: $(BASE_GDS_pipe)
 	$(call mask_list_fails_check,active,an added Active shape,11/0 Active drawing differs below M1)
 	$(call mask_list_fails_check,v0,an added V0 shape,18/0 V0 drawing differs below M1)
 	$(call mask_list_fails_check,unnamed,a shape on an unnamed layer,no name for layer 150/0)
+	$(call mask_list_fails_check,moved,a flip-flop moved by 1.08 um,[0-9]*/[0-9]* .* differs below M1)
 	$(call mask_list_fails_check,renamed,its top cell renamed,changed .* has no cell $(pipe_TOP))
 	$(call mask_list_fails_check,unreadable,a file cut short,changed .* can't be read)
 	$(call mask_list_fails_check,same,the base itself,the changed file equals the base in every layer although a change is expected,$(BASE_GDS_pipe))

@@ -9,6 +9,7 @@ import klayout.db as db
 LAYERS = {"active": (11, 0), "v0": (18, 0), "m3": (30, 0), "unnamed": (150, 0)}
 SIDE = 0.2
 STEP = 5.0
+MOVE = 1.08
 
 
 # Find a square on the layer that no shape of the flattened top cell touches
@@ -31,7 +32,7 @@ def free_spot(layout, top, layer):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=sorted(LAYERS) + ["renamed", "unreadable"])
+    parser.add_argument("case", choices=sorted(LAYERS) + ["moved", "renamed", "unreadable"])
     parser.add_argument("base")
     parser.add_argument("out")
     parser.add_argument("--top", required=True)
@@ -53,6 +54,13 @@ def main():
     if arguments.case == "renamed":
         top.name = f"{arguments.top}_renamed"
         print(f"renamed {arguments.top} to {top.name}")
+    elif arguments.case == "moved":
+        instance = next((instance for instance in top.each_inst()
+                         if layout.cell_name(instance.cell_index).startswith("DFF")), None)
+        if instance is None:
+            sys.exit(f"{arguments.top} places no flip-flop")
+        instance.transform(db.Trans(db.Vector(round(MOVE / layout.dbu), 0)))
+        print(f"moved {layout.cell_name(instance.cell_index)} in {arguments.top} by {MOVE} um to {instance.dcplx_trans}")
     else:
         layer = LAYERS[arguments.case]
         box = free_spot(layout, top, layer)
