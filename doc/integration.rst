@@ -106,6 +106,31 @@ against the base.
 spares are free. The spare flip-flops sit in the scan chains, so the chain
 lengths below count them, and each test pattern shifts through them.
 
+``make mask-list`` lists the masks that a change needs. For each level it
+compares the base GDS with the changed GDS layer by layer, over the level's
+top cell flattened through the partition and the standard cells, and writes
+``doc/mask_list_pipe.inc`` and ``doc/mask_list_top.inc`` for the change's
+release note. The files are given by ``BASE_GDS_pipe``, ``CHANGED_GDS_pipe``,
+``BASE_GDS_top`` and ``CHANGED_GDS_top`` (by default ``build/LEVEL/final.gds``
+and ``build/LEVEL/metal/final.gds``). A layer differs where the exclusive or of
+its shapes has an area, or where a label is added, removed, renamed or moved.
+Label size and orientation are not compared, because they print nothing and
+LVS reads only the text and its place. Pin and label datatypes belong to their
+metal, so a moved M5 label puts M5 in the list.
+
+The check fails when any layer below M1 differs. V0, the front-end layers and
+the marker layers (boundary, threshold and SRAM markers, die area and placement
+blockages) all count as base layers. It also fails when a file can't be read,
+when either file lacks the top cell, when a layer has no name, and when the
+changed file equals the base. The names come from the kit's layer properties.
+The make include names the die area and the placement blockages, which the GDS
+merge writes on the first free layer numbers (31/0, and 32/0 at the top).
+``make mask-list-fails`` runs the check on bad copies of the partition's base.
+
+A comparison of the top takes about half a minute. The two files are first
+compared cell by cell, and a layer is flattened only where a cell that holds
+it differs, so an unchanged layer costs a fraction of a second.
+
 Hand-off views
 --------------
 

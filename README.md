@@ -189,6 +189,9 @@ Each own check has a `-fails` target that runs it on a broken input and
 passes only if the check fails there. `make hold-margin` sets the flow's hold
 slack beside the last sign-off run's on every endpoint, and `make
 top-paths-picture` draws the top's longest nets and worst setup paths.
+`make mask-list` lists the masks in which a later change in metal differs from
+release 1.3's layouts (Hawkbit-VOQ integration notes, Base layers and spare
+cells).
 
 The flow is driven by make, one target per level and stage, each stage saving
 a database and a DEF under `build/` (for example `make pipe-place`,
