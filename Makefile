@@ -550,6 +550,9 @@ include scripts/checks.mk
 # Synthesized cells by unit
 include tools/unit_cells.mk
 
+# Metal changes of a release on the finished layouts
+include scripts/metal_change.mk
+
 # Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
 # partition and then on the top, and the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed. SIGNOFF_FLAGS passes
