@@ -50,6 +50,8 @@ r20  voq_engine   sign-off     aca26a4           +60.2        0          +7.3   
 r20  flat         flat timing  aca26a4           +46.1 / +249 0          +8.8       n/a       n/a   n/a
 r21  voq_pipe     release      05d4f2e           +53.4        0          +6.4       0         0     109.3 x 73.4
 r21  voq_engine   release      05d4f2e           +60.2        0          +7.3       0         0     240.2 x 198.7
+r23  voq_pipe     metal change d7e2f53           +50.2 / +240 0          +7.1       n/a       0     109.3 x 73.4
+r23  voq_engine   metal change d7e2f53           +56.7 / +108 0          +7.0       n/a       0     240.2 x 198.7
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
@@ -65,7 +67,9 @@ signoff`` with the release bars in a fresh checkout, then ``make handoff``.
 Run r16 measured release 1.1's layouts and rebuilt nothing. Run r17's rows are
 the flow's own report of two of its placement trials (its record gives all
 of them). Run r19 (starred) rebuilt run r18's layouts byte for byte in a
-fresh checkout and was stopped before the end of its sign-off.
+fresh checkout and was stopped before the end of its sign-off. Run r23's rows are the
+metal change stage's own report on its extracted wires, with the router's
+marker count as DRC.
 
 Releases are listed by commit, with the runs that give their figures, in
 ``runs/releases.rst``.
