@@ -55,6 +55,8 @@ r22  voq_engine   change stage 3d681ba           +60.3        0          +7.8   
 r23  voq_pipe     sign-off     c309635           +53.2        0          +7.1       0         0     109.3 x 73.4
 r23  voq_engine   sign-off     c309635           +62.8        0          +6.9       0         0     240.2 x 198.7
 r23  flat         flat timing  c309635           +50.9 / +108 0          +7.6       n/a       n/a   n/a
+r25  voq_pipe     metal change d7e2f53           +50.2 / +240 0          +7.1       n/a       0     109.3 x 73.4
+r25  voq_engine   metal change d7e2f53           +56.7 / +108 0          +7.0       n/a       0     240.2 x 198.7
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
@@ -72,7 +74,9 @@ the flow's own report of two of its placement trials (its record gives all
 of them). Run r19 (starred) rebuilt run r18's layouts byte for byte in a
 fresh checkout and was stopped before the end of its sign-off. Run r22's rows
 are the flow's change stage report of the chosen spare-cell layouts (its
-record gives every trial).
+record gives every trial). Run r25's rows are the
+metal change stage's own report on its extracted wires, with the router's
+marker count as DRC.
 
 Releases are listed by commit, with the runs that give their figures, in
 ``runs/releases.rst``.
