@@ -39,9 +39,12 @@ scan-shift-fails: $(BUILD)/pipe/$(DFT_STAGE).odb
 # Run the top from unknown state through both resets, RTL and routed netlist
 reset-sim: reset-sim-rtl reset-sim-netlist
 
+# RESET_REPLACEMENTS names RTL files that stand in for those of the same name
+RESET_REPLACEMENTS ?=
+
 reset-sim-rtl:
 	@for seed in $(RESET_SEEDS); do \
-	  SEED=$$seed $(DFT_ENV) scripts/reset_sim rtl $(DFT_BUILD)/reset_rtl_$$seed || exit 1; \
+	  SEED=$$seed $(DFT_ENV) scripts/reset_sim rtl $(DFT_BUILD)/reset_rtl_$$seed $(RESET_REPLACEMENTS) || exit 1; \
 	done
 
 reset-sim-netlist: $(BUILD)/top/$(DFT_STAGE).odb $(BUILD)/pipe/$(DFT_STAGE).odb

@@ -106,3 +106,70 @@ metal-change-fails: $(BUILD)/pipe/12_eco.odb
 	@grep -q "no net on u_state.depth_before_e5\[24\]/D: no cell u_state.depth_before_e5\[24\]" $(METAL_FAILS_DIR)/metal_missing_net.log
 	@grep -q "setup slack through late is" $(METAL_FAILS_DIR)/metal_late_path.log
 	@echo "the stage stopped on all four and left no database, as it should"
+
+# Layouts of the change, in the folders that the sign-off and the own checks
+# read. Each level's folder holds a copy of the base's stages, with the
+# changed layout as the finished stage and the changed partition's views, so
+# that every check reads the change where it reads the base. The checks run
+# there with every stage and view kept as it stands (make -o), so that no
+# stage of the base is rebuilt from them.
+CHANGE_BUILD = $(BUILD)/$(METAL_RELEASE)
+CHANGE_STAGES = 1_synth $(foreach stage,$(STAGES),$($(stage)_NUMBER)_$(stage)) 12_eco
+CHANGE_KEPT = $(foreach level,pipe top,$(foreach stage,$(CHANGE_STAGES),$(CHANGE_BUILD)/$(level)/$(stage).sha \
+  $(CHANGE_BUILD)/$(level)/$(stage).odb) $(CHANGE_BUILD)/$(level)/1_synth.v $(CHANGE_BUILD)/$(level)/final.def \
+  $(CHANGE_BUILD)/$(level)/final.gds) $(foreach view,$(notdir $(PIPE_VIEWS)),$(CHANGE_BUILD)/pipe/views/$(view))
+
+# change_level LEVEL: copy the base's stages and put the change in as the finished stage
+define change_level
+	@rm -rf $(CHANGE_BUILD)/$(1)
+	@mkdir -p $(CHANGE_BUILD)/$(1)
+	@cp -a $(BUILD)/$(1)/1_synth.* $(BUILD)/$(1)/[0-9]*_*.* $(BUILD)/$(1)/reports $(CHANGE_BUILD)/$(1)/
+	@rm -f $(CHANGE_BUILD)/$(1)/12_eco.odb $(CHANGE_BUILD)/$(1)/12_eco.def $(CHANGE_BUILD)/$(1)/12_eco.v \
+	  $(CHANGE_BUILD)/$(1)/12_eco_logic.v $(CHANGE_BUILD)/$(1)/12_eco.spef
+	@for part in .odb .def .v _logic.v .spef; do cp -a $(BUILD)/$(1)/metal/metal$$part $(CHANGE_BUILD)/$(1)/12_eco$$part; done
+	@cp -a $(BUILD)/$(1)/metal/final.def $(BUILD)/$(1)/metal/final.gds $(CHANGE_BUILD)/$(1)/
+endef
+
+.PHONY: metal-layouts
+metal-layouts: top-metal
+	$(call change_level,pipe)
+	@mkdir -p $(CHANGE_BUILD)/pipe/views
+	@cp -a $(PIPE_METAL_VIEWS) $(CHANGE_BUILD)/pipe/views/
+	$(call change_level,top)
+	@echo "layouts of $(METAL_RELEASE) in $(CHANGE_BUILD)/pipe and $(CHANGE_BUILD)/top"
+
+# change_make TARGETS: make targets on the change's layouts
+change_make = $(MAKE) --no-print-directory BUILD=$(CHANGE_BUILD) SIGNOFF_RESULTS=$(CHANGE_SIGNOFF) \
+  RESET_REPLACEMENTS="$(wildcard $(CHANGE_BUILD)/src/rtl/*.sv)" $(addprefix -o ,$(CHANGE_KEPT)) $(1)
+
+# Synthesis of the change's RTL, the reference of the equivalence check. The
+# top's takes the changed partition's views.
+CHANGE_SYNTH = $(CHANGE_BUILD)/synth
+CHANGE_RTL = $(addprefix $(CHANGE_BUILD)/src/,$(RTL_FILES))
+
+.PHONY: metal-synth
+metal-synth: release-1.3.1-sources pipe-metal
+	@$(MAKE) --no-print-directory BUILD=$(CHANGE_SYNTH) pipe_RTL="$(CHANGE_RTL)" top_RTL="$(CHANGE_RTL)" \
+	  top_VIEWS="$(PIPE_METAL_VIEWS)" top_LIBS="$(LIBS_SS) $(BUILD)/pipe/metal/views/voq_pipe_SS.lib" \
+	  $(CHANGE_SYNTH)/pipe/1_synth.v $(CHANGE_SYNTH)/top/1_synth.v
+
+# Whole sign-off of the change: both levels' layouts of the change, the
+# sign-off command on each in its own configuration, the project's own checks
+# on the changed layouts and the mask list
+CHANGE_SIGNOFF = $(CHANGE_BUILD)/signoff
+pipe_CHANGE_CONFIG = signoff/voq_pipe_1_3_1.toml
+top_CHANGE_CONFIG = signoff/voq_engine_1_3_1.toml
+
+.PHONY: metal-signoff
+metal-signoff: metal-layouts metal-synth
+	@failed=""; \
+	$(SIGNOFF) run $(pipe_CHANGE_CONFIG) --out $(CHANGE_SIGNOFF)/$(pipe_TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(pipe_TOP)"; \
+	$(SIGNOFF) run $(top_CHANGE_CONFIG) --out $(CHANGE_SIGNOFF)/$(top_TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(top_TOP)"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(call change_make,$$check) || failed="$$failed $$check"; \
+	done; \
+	echo "== mask-list"; \
+	$(MAKE) --no-print-directory mask-list || failed="$$failed mask-list"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every level of the change and every own check ran without a failure"
