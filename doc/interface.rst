@@ -108,6 +108,13 @@ Bits      Field         Enqueue                                            Deque
 31:25     ``tag``       descriptor's ``tag``                               descriptor's ``tag``
 ========= ============= ================================================== ====================================
 
+In release 1.3.1 an enqueue gets ``reason`` 2 or ``mark`` 1 only when the
+VOQ's depth before it, after every earlier operation of the pipe, has reached
+its profile's WRED minimum (bits 23:16 of the depth at least ``wred_min``).
+Release 1.3 can drop or mark below that depth while the VOQ's average is above
+the minimum. Tail drop, spill, pool drops and the average are the same in both
+releases (see the specification, Enqueue).
+
 Flow-status cell
 ----------------
 
@@ -149,7 +156,8 @@ IDLE and BUSY transfers get a zero-wait OKAY response.
 =========== ================= ====== =========== ==================================================
 Offset      Name              Access Reset       Description
 =========== ================= ====== =========== ==================================================
-0x000       ``ID``            RO     0x564F5101  block identifier and version
+0x000       ``ID``            RO     0x564F5102  block identifier and version (0x564F5101 in release
+                                                 1.3)
 0x004       ``STATUS``        RO     0           bit 0: core ready (configuration loaded, status
                                                  table cleared, and every pipe's descriptor ready
                                                  seen high since the core reset); bit 1: profile
@@ -197,7 +205,12 @@ Case                                        Outcome
 =========================================== ====================================================================
 Two operations on one VOQ back to back      The second sees every effect of the first (depth, DRAM mode,
                                             pointers). Its WRED test uses the average before the first's
-                                            update; see the specification, WRED.
+                                            update (specification, Average and LFSR). In release 1.3.1
+                                            the test applies only if the depth that the first left has
+                                            reached the profile's WRED minimum.
+Enqueue on a VOQ below its WRED minimum     Release 1.3 drops or marks on the average alone. Release 1.3.1
+while its average is above it               admits without a mark, unless a tail or pool drop applies, and
+                                            updates the average from the low depth.
 Enqueue and dequeue valid in one cycle      Both are accepted; the arbiter issues them one after the other,
                                             alternating when both wait. The issue order is the result order.
 One status row hit by several pipes         Events of all pipes for that destination are applied in one

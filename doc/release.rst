@@ -263,3 +263,42 @@ empty or a link to an empty folder::
 says that every level and every own check ran without a failure. A stage is
 redone only when the content of its inputs changes, and at the same thread
 count (``THREADS``, 8 by default) a rebuild gives the same layout.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is a metal revision of release 1.3 that changes when WRED acts.
+In release 1.3 a VOQ that a burst filled and the dequeues then drained keeps
+an average near the burst's level, since the average moves only on enqueues.
+When traffic to it resumes, its packets are dropped or marked at the old rate
+while it holds few bytes, and its destination can stay short of traffic
+although the queue has room. The specification (Enqueue) gives the reason in
+full.
+
+What you see change:
+
+- An enqueue is dropped by WRED (``reason`` 2) or marked only when the VOQ's
+  depth before it has reached the profile's WRED minimum, that is when bits
+  23:16 of the depth are at least ``wred_min``. Below that depth it is
+  admitted without a mark, unless a tail or pool drop applies.
+- The average, the LFSR, tail drop, spill and the pool step are unchanged, so
+  the average of a drained VOQ falls as enqueues below the minimum sample its
+  low depth, and WRED takes over from the minimum on as before.
+- A profile whose ``wred_min`` is 0 behaves as in release 1.3.
+- The ``ID`` register reads 0x564F5102 (0x564F5101 in release 1.3).
+
+Release 1.3's sources stay as they are, so that make rebuilds its layouts. The
+RTL, reference model and testbench of release 1.3.1 are patches that make
+applies to a copy of them, and the change's layout starts from release 1.3's
+base layers.
+
+========================================= ================== ==================
+Target                                    Release 1.3.1      Release 1.3
+========================================= ================== ==================
+setup at SS, partition / top / flat       to be measured     to be measured
+hold at FF, partition / top / flat        to be measured     to be measured
+insertion and skew, ``core_clk``, flat    to be measured     to be measured
+placed cells, partition / top / block     to be measured     to be measured
+static IR at 1.25 times virus power       to be measured     to be measured
+throughput, latency                       to be measured     to be measured
+========================================= ================== ==================

@@ -112,7 +112,10 @@ average ``A`` and DRAM flag ``F`` is decided by these steps, in order:
    if ``W >= M`` the product ``P.slope * (W - M)`` is compared with the low
    16 bits of the LFSR, ``R``. If the product is greater than ``R``, the packet
    is marked when ``P.ecn`` and the descriptor's ``ect`` are both 1, and
-   dropped with reason 2 otherwise.
+   dropped with reason 2 otherwise. In release 1.3.1 the step applies only
+   when ``D >> 11``, the sample that the average takes, is also at least
+   ``M`` (bits 23:16 of ``D`` at least ``P.wred_min``). Below that depth no
+   packet is dropped with reason 2 or marked.
 3. Spill: the packet goes to DRAM if ``F`` is 1 or ``D + L > P.spill * 16384``.
 4. Pool: a packet that goes to DRAM while the pool-full bit of ``P.pool`` is 1
    is dropped with reason 3.
@@ -123,6 +126,21 @@ average ``A`` and DRAM flag ``F`` is decided by these steps, in order:
 
 A marked packet that is dropped in step 4 has ``mark`` 0. Whatever the
 outcome, the enqueue updates the average and steps the LFSR.
+
+``D`` is the exact depth that every earlier operation of the pipe left, as in
+steps 1 and 3. Release 1.3 applies step 2 on the average alone. The average
+moves only when an enqueue arrives, and the test reads it as it stood before
+the previous enqueue's update. A VOQ that a burst filled and the dequeues then
+drained keeps an average near the burst's level while it holds few bytes or
+none. When traffic resumes, release 1.3 drops or marks its packets at the old
+rate, and the destination's queue stays short or idle although it has room.
+Random early detection lets the average decay over an idle period to avoid
+this. Release 1.3.1 compares the depth with the minimum instead,
+because an exemption for an empty VOQ alone is not enough: the second packet
+of the burst already finds a depth above 0 and the same stale average. Tail
+drop, spill, the pool step, the average update and the LFSR step are those of
+release 1.3, so the average falls while enqueues below the minimum sample the
+low depth. A profile whose ``wred_min`` is 0 behaves as in release 1.3.
 
 Average and LFSR
 ~~~~~~~~~~~~~~~~
