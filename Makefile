@@ -550,6 +550,9 @@ include scripts/checks.mk
 # Synthesized cells by unit
 include tools/unit_cells.mk
 
+# Release 1.3.1's sources, patched from release 1.3's
+include scripts/release_1_3_1.mk
+
 # Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
 # partition and then on the top, and the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed. SIGNOFF_FLAGS passes
