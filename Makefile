@@ -553,6 +553,9 @@ include scripts/mask_list.mk
 # Synthesized cells by unit
 include tools/unit_cells.mk
 
+# Release 1.3.1's sources, patched from release 1.3's
+include scripts/release_1_3_1.mk
+
 # Metal changes of a release on the finished layouts
 include scripts/metal_change.mk
 
