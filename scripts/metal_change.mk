@@ -123,7 +123,7 @@ CHANGE_KEPT = $(foreach level,pipe top,$(foreach stage,$(CHANGE_STAGES),$(CHANGE
 define change_level
 	@rm -rf $(CHANGE_BUILD)/$(1)
 	@mkdir -p $(CHANGE_BUILD)/$(1)
-	@cp -a $(BUILD)/$(1)/1_synth.* $(BUILD)/$(1)/[0-9]*_*.* $(BUILD)/$(1)/reports $(CHANGE_BUILD)/$(1)/
+	@cp -a $(BUILD)/$(1)/[0-9]*_*.* $(BUILD)/$(1)/reports $(CHANGE_BUILD)/$(1)/
 	@rm -f $(CHANGE_BUILD)/$(1)/12_eco.odb $(CHANGE_BUILD)/$(1)/12_eco.def $(CHANGE_BUILD)/$(1)/12_eco.v \
 	  $(CHANGE_BUILD)/$(1)/12_eco_logic.v $(CHANGE_BUILD)/$(1)/12_eco.spef
 	@for part in .odb .def .v _logic.v .spef; do cp -a $(BUILD)/$(1)/metal/metal$$part $(CHANGE_BUILD)/$(1)/12_eco$$part; done
@@ -140,7 +140,10 @@ metal-layouts: top-metal
 
 # change_make TARGETS: make targets on the change's layouts
 change_make = $(MAKE) --no-print-directory BUILD=$(CHANGE_BUILD) SIGNOFF_RESULTS=$(CHANGE_SIGNOFF) \
-  RESET_REPLACEMENTS="$(wildcard $(CHANGE_BUILD)/src/rtl/*.sv)" $(addprefix -o ,$(CHANGE_KEPT)) $(1)
+  RESET_REPLACEMENTS="$(CHANGE_RTL_PATCHED)" SPARE_BOUND=report $(addprefix -o ,$(CHANGE_KEPT)) $(1)
+
+# The RTL files that the change's patch touches, in the patched copy
+CHANGE_RTL_PATCHED = $(patsubst b/%,$(CHANGE_BUILD)/src/%,$(shell sed -n 's/^+++ \(b\/rtl\/[^[:space:]]*\).*/\1/p' eco/$(METAL_RELEASE)/rtl.patch))
 
 # Synthesis of the change's RTL, the reference of the equivalence check. The
 # top's takes the changed partition's views.
@@ -151,6 +154,7 @@ CHANGE_RTL = $(addprefix $(CHANGE_BUILD)/src/,$(RTL_FILES))
 metal-synth: release-1.3.1-sources pipe-metal
 	@$(MAKE) --no-print-directory BUILD=$(CHANGE_SYNTH) pipe_RTL="$(CHANGE_RTL)" top_RTL="$(CHANGE_RTL)" \
 	  top_VIEWS="$(PIPE_METAL_VIEWS)" top_LIBS="$(LIBS_SS) $(BUILD)/pipe/metal/views/voq_pipe_SS.lib" \
+	  top_LEFS="$(LEFS) $(BUILD)/pipe/metal/views/voq_pipe.lef" \
 	  $(CHANGE_SYNTH)/pipe/1_synth.v $(CHANGE_SYNTH)/top/1_synth.v
 
 # Whole sign-off of the change: both levels' layouts of the change, the
@@ -160,16 +164,23 @@ CHANGE_SIGNOFF = $(CHANGE_BUILD)/signoff
 pipe_CHANGE_CONFIG = signoff/voq_pipe_1_3_1.toml
 top_CHANGE_CONFIG = signoff/voq_engine_1_3_1.toml
 
-.PHONY: metal-signoff
+.PHONY: metal-signoff metal-checks
 metal-signoff: metal-layouts metal-synth
 	@failed=""; \
 	$(SIGNOFF) run $(pipe_CHANGE_CONFIG) --out $(CHANGE_SIGNOFF)/$(pipe_TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(pipe_TOP)"; \
 	$(SIGNOFF) run $(top_CHANGE_CONFIG) --out $(CHANGE_SIGNOFF)/$(top_TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(top_TOP)"; \
-	for check in $(OWN_CHECKS); do \
+	$(MAKE) --no-print-directory metal-checks || failed="$$failed own checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every level of the change and every own check ran without a failure"
+
+# The project's own checks on the changed layouts, and the mask list
+METAL_CHECKS ?= $(OWN_CHECKS)
+metal-checks: metal-layouts
+	@failed=""; \
+	for check in $(METAL_CHECKS); do \
 	  echo "== $$check"; \
 	  $(call change_make,$$check) || failed="$$failed $$check"; \
 	done; \
 	echo "== mask-list"; \
 	$(MAKE) --no-print-directory mask-list || failed="$$failed mask-list"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "every level of the change and every own check ran without a failure"
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -5,8 +5,10 @@ source flow/$::env(LEVEL)/settings.tcl
 source flow/spare_mix.tcl
 set failures {}
 
-# The plan's bound in um
+# The plan's bound in um. It holds the base layers; after a change has used
+# spares (SPARE_BOUND=report), a distance over it is listed and not failed.
 set bound 30.0
+set bound_report [expr {[info exists ::env(SPARE_BOUND)] && $::env(SPARE_BOUND) eq "report"}]
 
 # Print and keep a failure
 proc fail {message} {
@@ -347,8 +349,13 @@ dict for {master type} $types {
   set strip_text [expr {$strip_largest eq "" ? "" : [format "%.1f um in the edge strip" $strip_largest]}]
   lappend reach [list $type $master [expr {[llength $free] / 2}] $largest $beyond "$x $y" $near $strip_text]
   if {$largest > $bound} {
-    fail [format "%s largest distance %.1f um is over %.0f um, at %.1f %.1f um, nearest %s" \
+    set message [format "%s largest distance %.1f um is over %.0f um, at %.1f %.1f um, nearest %s" \
       $master $largest $bound $x $y $near]
+    if {$bound_report} {
+      puts "spare_cells: after the change, $message"
+    } else {
+      fail $message
+    }
   }
 }
 
