@@ -248,3 +248,77 @@ straddle the window's edges. Every operation and refresh reads its entry once
 and writes it back once, so a read without an operation shows there. ``make
 virus-activity-fails`` sees the report fail on activity in which state
 memory 0 is read in every cycle.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1's reference model applies WRED only from the minimum depth on
+(specification, Enqueue), and its testbench adds three checks to the directed
+run. Both are patches on release 1.3's, which make applies to a copy of the
+sources together with the RTL change.
+
+- Case 20 (Hawkbit-VOQ design review, row 20) runs in every pipe. A VOQ is
+  filled with 128 packets of 16,383 bytes on a profile of weight 0, so that
+  its average reaches 1,015 against a minimum of 128 (``wred_min`` 4, 262,144
+  bytes), and is then drained. A burst at slope 255 and weight 9 follows back
+  to back, ECN-capable and other packets alternating: packets of 6,000 to
+  15,999 bytes up to one byte below the minimum depth, a packet of one byte,
+  and 16 packets more. From the results alone, the testbench checks that the
+  VOQ was empty, that every packet below the minimum is admitted without a
+  mark, and that from the minimum on every ECN-capable packet is marked and
+  every other one dropped with reason 2. The same burst on a profile whose
+  ``wred_min`` is 0 must mark or drop from the first packet on.
+- The deep-queue case of the WRED average rule enqueues at exactly the
+  minimum depth (4,587,520 bytes), reached from below it, where release 1.3's
+  case enqueued at about 4 MB. Only the average before the previous update is
+  above the minimum there, so the rule stays decisive in all eight enqueues.
+- ``ID`` must read 0x564F5102.
+
+With the patched testbench and model on release 1.3's RTL, every run fails on
+its first ``ID`` read. With ``ID`` alone raised, the directed run fails at the
+first packet of case 20, and the forward run fails on random traffic::
+
+    ERROR [directed core 509 fabric 406] AHB read 0x000: 0x564f5101, expected 0x564f5102 (mask 0xffffffff)
+    ERROR [directed core 9624 fabric 7693] pipe 0 result 1624 (enqueue voq 900 len 6000 profile 25, accepted at 9618, 1 profile versions)
+        expected kind=0 ok=1 dram=0 mark=0 full=0 pool=0 reason=0 empty=1 pointer=26c tag=04
+        got      kind=0 ok=0 dram=0 mark=0 full=0 pool=0 reason=2 empty=1 pointer=26c tag=04
+
+Two wrong compares were also built into the patched copy and run on the
+directed test alone, outside the sign-off command. A compare with ``>`` in
+place of ``>=`` fails the deep-queue case at the minimum depth, and an
+exemption of an empty VOQ alone fails case 20 at the second packet of the
+burst (pipe 0 result 1625).
+
+The sign-off command ran lock, design and bench, then mutants and coverage,
+on both release 1.3.1 configurations. Every run passed at both levels. The
+bench times below are the simulator's CPU seconds, the least of three runs of
+each binary, taken in turn on the shared machine.
+
+============================ ====================== ======================
+Figure                       Release 1.3            Release 1.3.1
+============================ ====================== ======================
+directed run, core cycles    20,402                 21,401
+directed run                 1.95 s                 2.08 s
+twelve runs                  27.1 s                 27.3 s
+twelve runs, sign-off bench  27.0 s (partition)     32.0 s (partition),
+                                                    31.8 s (top)
+============================ ====================== ======================
+
+The sign-off's figure moves with the machine's load. Run side by side as in
+CI, the two levels' bench checks took 35.5 s and 35.8 s for the twelve runs,
+which leaves little of the 40-second limit on a loaded machine.
+
+========== ======================= ======================= ============= ============
+Level      All modules             Control logic           Lines         Branches
+========== ======================= ======================= ============= ============
+partition  30 of 30 caught (100%)  18 of 20 caught (90%)   99.13%        98.37%
+top        29 of 30 caught (96.7%) 18 of 20 caught (90%)   99.47%        98.70%
+========== ======================= ======================= ============= ============
+
+The draws and survivors are those of release 1.3 (Mutants above): partition
+92 and 102, and top 2, 92 and 94, for the reasons given there. No drawn
+mutant lies in the changed compare, which the checks above cover instead. At
+the top one draw was replaced again because a proof showed that it changes no
+output, and the prover that tries survivors was stopped by the machine (exit
+-9), so the three survivors were not tried. The netlist runs were not run,
+since the change has no netlist yet.
