@@ -164,8 +164,8 @@ CHANGE_SIGNOFF = $(CHANGE_BUILD)/signoff
 pipe_CHANGE_CONFIG = signoff/voq_pipe_1_3_1.toml
 top_CHANGE_CONFIG = signoff/voq_engine_1_3_1.toml
 
-.PHONY: metal-signoff metal-checks
-metal-signoff: metal-layouts metal-synth
+.PHONY: metal-signoff metal-checks metal-handoff
+metal-signoff: pipe-gds top-gds top-bumps metal-layouts metal-synth
 	@failed=""; \
 	$(SIGNOFF) run $(pipe_CHANGE_CONFIG) --out $(CHANGE_SIGNOFF)/$(pipe_TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(pipe_TOP)"; \
 	$(SIGNOFF) run $(top_CHANGE_CONFIG) --out $(CHANGE_SIGNOFF)/$(top_TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(top_TOP)"; \
@@ -184,3 +184,7 @@ metal-checks: metal-layouts
 	echo "== mask-list"; \
 	$(MAKE) --no-print-directory mask-list || failed="$$failed mask-list"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Hand-off views of the change, from its layouts and its sign-off runs
+metal-handoff: metal-layouts
+	@$(call change_make,handoff HANDOFF_STAGE="metal change of $(METAL_RELEASE) (flow/metal_change.tcl)")
