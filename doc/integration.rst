@@ -106,6 +106,21 @@ against the base.
 spares are free. The spare flip-flops sit in the scan chains, so the chain
 lengths count them, and each test pattern shifts through them.
 
+Release 1.3.1 is such a change. Its list of gates on spare cells stands in
+``eco/release_1.3.1/`` beside the patches of its RTL, reference model and
+testbench. ``make metal-signoff`` rebuilds release 1.3's layouts where they
+are missing, applies the lists with ``flow/metal_change.tcl``, which connects
+free spares and reroutes only the nets that it touches, and signs both levels
+of the change off in their own configurations (``signoff/voq_pipe_1_3_1.toml``
+and ``signoff/voq_engine_1_3_1.toml``). These compare the changed layouts
+with the base's finished DEF (``frozen``: the same cells in the same places,
+ports, pins and outline, and the layers that the change leaves alone), prove
+them equal to the patched RTL's synthesis, and run the patched testbench on
+their netlists. The project's own checks then run on the changed layouts, and
+the mask list closes the run. ``make metal-handoff`` writes the change's
+hand-off views under ``build/release_1.3.1/handoff``. The partition's change
+serves all four instances, which share its layout.
+
 ``make mask-list`` lists the masks that a change needs. For each level it
 compares the base GDS with the changed GDS layer by layer, over the level's
 top cell flattened through the partition and the standard cells, and writes

@@ -207,9 +207,13 @@ Each own check has a `-fails` target that runs it on a broken input and
 passes only if the check fails there. `make hold-margin` sets the flow's hold
 slack beside the last sign-off run's on every endpoint, and `make
 top-paths-picture` draws the top's longest nets and worst setup paths.
-`make mask-list` lists the masks in which a later change in metal differs from
-release 1.3's layouts (Hawkbit-VOQ integration notes, Base layers and spare
-cells).
+`make metal-signoff` makes release 1.3.1's change in metal and vias on
+release 1.3's layouts (the lists and patches under `eco/release_1.3.1/`),
+signs both changed levels off in their own configurations, runs the own
+checks on them and writes the mask list, the masks in which the change
+differs from release 1.3's layouts (`make mask-list`); `make metal-handoff`
+then writes the change's hand-off views (Hawkbit-VOQ integration notes, Base
+layers and spare cells).
 
 The flow is driven by make, one target per level and stage, each stage saving
 a database and a DEF under `build/` (for example `make pipe-place`,
@@ -222,7 +226,7 @@ of its inputs changes.
 | `sim/` | simulation models of the register files |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `flow/` | constraints by level and mode, and one script per flow stage |
-| `eco/` | the change list of each level, applied to the finished layout |
+| `eco/` | the change list of each level, applied to the finished layout, and each metal release's patches and spare-cell lists |
 | `tools/` | the tool invocations and the synthesis script |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and the open items |
