@@ -45,20 +45,22 @@ scale the power, confirms this (see Flow's solver below).
 ================================ ============== ============== ==============
 Power in the virus run           Partition      Top            Block
 ================================ ============== ============== ==============
-cells                            7.47 mW        6.64 mW        36.50 mW
-register files                   82.63 mW       19.03 mW       349.55 mW
-partitions                                      360.39 mW
-total                            90.10 mW       386.05 mW      386.05 mW
+cells                            7.67 mW        6.79 mW        37.46 mW
+register files                   82.63 mW       19.02 mW       349.55 mW
+partitions                                      361.20 mW
+total                            90.30 mW       387.01 mW      387.01 mW
+total in release 1.2 (run r20)   90.10 mW       386.05 mW      386.05 mW
 total in release 1.1 (run r14)   90.20 mW       386.94 mW      386.94 mW
 total in release 1.0 (run r12)   89.97 mW       384.89 mW      384.89 mW
 ================================ ============== ============== ==============
 
 Each 128x64 register file counts 5.52 mW from Liberty and 4.0 mW from the
 specification, and the 32x46 counts 4.97 mW and 1.5 mW. The figures are
-those of the sign-off runs of record of release 1.2 (run r20), both of which
-passed. Release 1.2 removed most of the buffers that the flow had added, and
-its cells draw 0.10 mW less in each partition and 0.48 mW less in the top's
-own cells than in release 1.1 (Hawkbit-VOQ timing report, and run r20).
+those of the sign-off runs of record of release 1.3 (run r23), both of which
+passed. Release 1.3's spare cells draw 0.02 mW in each partition and 0.03 mW
+at the top, mostly in the spare flip-flops' clock pins, and its partition's
+cells draw 0.20 mW more than release 1.2's, its top's own cells 0.15 mW more
+(run r23).
 
 Results
 -------
@@ -69,37 +71,38 @@ of the two levels lie in different places.
 
 =============== ========= ========= ========= ========= ========= ========= =========
 VDD             Limit     Sign-off  Limit     Sign-off  Sign-off  Flow      Flow
-                at 1.0    at 1.0    at 1.25   at 1.25   at 1.25,  at 1.0    at 1.25
-                                                        run r14
+                at 1.0    at 1.0    at 1.25   at 1.25   at 1.25,  at 1.0,   at 1.25,
+                                                        run r20   run r20   run r20
 =============== ========= ========= ========= ========= ========= ========= =========
 partition       0.6%      0.440%    0.75%     0.550%    0.550%    0.522%    0.653%
-top             1.8%      1.375%    2.25%     1.719%    1.723%    1.935%    2.418%
-both            2.4%      1.815%    3%        2.269%    2.273%    2.457%    3.071%
+top             1.8%      1.378%    2.25%     1.723%    1.719%    1.935%    2.418%
+both            2.4%      1.818%    3%        2.273%    2.269%    2.457%    3.071%
 =============== ========= ========= ========= ========= ========= ========= =========
 
 =============== ========= ========= ========= ========= ========= ========= =========
 VSS             Limit     Sign-off  Limit     Sign-off  Sign-off  Flow      Flow
-                at 1.0    at 1.0    at 1.25   at 1.25   at 1.25,  at 1.0    at 1.25
-                                                        run r14
+                at 1.0    at 1.0    at 1.25   at 1.25   at 1.25,  at 1.0,   at 1.25,
+                                                        run r20   run r20   run r20
 =============== ========= ========= ========= ========= ========= ========= =========
-partition       0.6%      0.431%    0.75%     0.539%    0.538%    0.515%    0.643%
-top             1.8%      1.350%    2.25%     1.688%    1.699%    1.679%    2.099%
-both            2.4%      1.781%    3%        2.227%    2.237%    2.194%    2.742%
+partition       0.6%      0.431%    0.75%     0.539%    0.539%    0.515%    0.643%
+top             1.8%      1.375%    2.25%     1.719%    1.688%    1.679%    2.099%
+both            2.4%      1.806%    3%        2.258%    2.227%    2.194%    2.742%
 =============== ========= ========= ========= ========= ========= ========= =========
 
-The sign-off columns are those of run r20, beside run r14's at 1.25 times. At
-1.25 times the virus power the block's drop is 2.269% on VDD and 2.227% on
-VSS, which leaves 0.73 and 0.77 points of the 3% limit. The partition's worst
-spot is the profile memory (3.08 mV on VDD at (54.7, 36.9) um), as in
-releases 1.0 and 1.1, with repair buffers near (45.2, 19.7) um 0.5 mV behind.
-The top's worst spots are the nodes of the partitions, which the path from
-the bumps to their pins sets: ``u_pipe3`` on VDD (9.63 mV, 9.65 mV in run
-r14) and ``u_pipe0`` on VSS (9.45 mV, 9.46 mV). The spine's VSS spot between
-the status-table memories, the top's worst in run r14 (9.51 mV), reads
-9.32 mV. The flow's columns are its own solver's screen at an assumed
-activity (see Flow's solver below); on VDD at 1.25 times it reads above 3%,
-at the packer's cells in the channel between pipes 2 and 3, where the
-virus run's activity gives 9.02 mV (Release 1.2's placement below).
+The sign-off columns are those of run r23 (release 1.3), beside run r20's
+at 1.25 times; the flow's solver was last run on release 1.2's layouts. At
+1.25 times the virus power the block's drop is 2.273% on VDD and 2.258% on
+VSS, which leaves 0.73 and 0.74 points of the 3% limit. The partition's worst
+spot is the profile memory (3.08 mV on VDD at (54.7, 36.9) um), as in every
+release. The top's worst VDD spot is the node of ``u_pipe3`` (9.65 mV, 9.63
+mV in run r20), which the path from the bumps to its pins sets. Its worst
+VSS spot is now on the die's west edge below ``u_pipe0``, 9.63 mV at
+(3.0, 20.5) um, just above the node of ``u_pipe0`` (9.47 mV; release 1.2's
+worst VSS spot at 9.45 mV). Release 1.3's spots are compared with release
+1.2's node by node below (Release 1.3's spare cells). The flow's columns are
+its own solver's screen at an assumed activity (see Flow's solver below); on
+VDD at 1.25 times it read above 3%, at the packer's cells in the channel
+between pipes 2 and 3, where the virus run's activity gives 9.05 mV.
 
 Memory power at the specification's figures
 -------------------------------------------
@@ -334,6 +337,47 @@ both rails. The top's worst setup and hold slack went from +37.2 and +17.5 ps
 (run r14) to +60.2 and +7.3 ps (run r20), from the new placement and the
 6 ps hold margin, not from the grid.
 
+Release 1.3's spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds spare cells to both levels and gives back SLVT cells, with
+the grid unchanged. To compare the spots node by node, release 1.2's layouts
+were rebuilt from its commit (b4f1349) on the same machine and its power and
+IR checks run again: the sign-off gave exactly run r20's figures (386.051 mW,
+1.3751% on VDD and 1.3494% on VSS at the top). Each spot is the worst node
+within 5 um of the point (10 um for the spine, the bus interface and the
+pools, 3 um for the profile memory), on both rails, release 1.2 against run
+r23:
+
+================================ ========= ========= ========= =========
+Spot                             VDD, 1.2  VDD, r23  VSS, 1.2  VSS, r23
+================================ ========= ========= ========= =========
+partition, profile memory        3.08 mV   3.08 mV   3.02 mV   3.02 mV
+top, node of ``u_pipe3``         9.63 mV   9.65 mV   6.26 mV   6.27 mV
+top, node of ``u_pipe0``         6.35 mV   6.36 mV   9.45 mV   9.47 mV
+top, west edge below ``u_pipe0``, 2.78 mV   3.17 mV   9.21 mV   9.63 mV
+(3.0, 20.5) um
+top, spine between the status    5.58 mV   5.38 mV   9.32 mV   8.43 mV
+memories, (128.1, 114.5) um
+top, packer in the channel       9.02 mV   9.05 mV   4.58 mV   5.20 mV
+between pipes 2 and 3,
+(123.2, 167.1) um
+top, bus interface, (10, 99) um  3.41 mV   3.46 mV   5.40 mV   5.04 mV
+top, pools, (60, 99) um          4.20 mV   4.04 mV   5.41 mV   5.77 mV
+================================ ========= ========= ========= =========
+
+One spot became the top's worst VSS node: the strip on the die's west edge
+below ``u_pipe0``, where two repair buffers now stand within 8 um of the
+node (one logic cell in release 1.2), rose from 9.21 to 9.63 mV and passed
+the node of ``u_pipe0`` by 0.16 mV. It was not cleared. It lies 0.35 points below the top's share of
+1.8%, and the sum of both levels at 1.25 times stays at 2.258%. Straps
+added along that edge on M5 and M6, or the strip's buffers moved inward,
+are the changes to make if it must fall. The spine's VSS spot fell by
+0.89 mV and the packer's rose by 0.62 mV; every other spot moved by
+0.4 mV or less. The spares draw 0.02 and 0.03 mW, so the change comes from
+the cells that moved around them and the new hold buffers, not from the
+spares themselves.
+
 The records leave some figures out. Slack before the clock-buffer move of run
 r04 was not recorded at either level, nor the slack on the placed top right
 after the grid change of run r02. Run r02 gives the level's worst drop, not
@@ -346,7 +390,7 @@ Pictures
 
 ``make pipe-ir-picture top-ir-picture`` draws both rails' drop over the
 straps from the last sign-off IR run, and the pictures are kept as
-``runs/pipe_ir_drop.png`` and ``runs/top_ir_drop.png``, drawn from run r20.
+``runs/pipe_ir_drop.png`` and ``runs/top_ir_drop.png``, drawn from run r23.
 They show the drop at the virus power. At 1.25 times every value is 1.25 times larger.
 
 .. figure:: ../runs/pipe_ir_drop.png
