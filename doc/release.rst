@@ -73,7 +73,13 @@ The figures of release 1.3 are those of the sign-off runs of record (run
 r23). The leakage before the swaps is that of the same layouts built without
 ``recover_threshold``, which run r23 records beside them; release 1.2's own
 layouts are not the same and were not measured for leakage. The release run
-is run r24 (``runs/releases.rst``).
+(run r24) rebuilt both levels in a fresh checkout of commit f46ae75 with an
+empty build folder: ``make signoff SIGNOFF_FLAGS=--release`` ended in SIGNOFF
+PASS at both levels with nothing open (``voq_pipe`` 30 passed,
+``voq_engine`` 32 passed), every own check passing, the record equal to run
+r23's figures (19 of 19 items at both levels) and the layouts of run r23 byte
+for byte. ``make handoff`` then wrote the views and checked them against flat
+timing (every port group within 0.9 ps).
 
 Known weaknesses of release 1.3, beyond those of the releases below that
 still hold:

@@ -55,6 +55,8 @@ r22  voq_engine   change stage 3d681ba           +60.3        0          +7.8   
 r23  voq_pipe     sign-off     c309635           +53.2        0          +7.1       0         0     109.3 x 73.4
 r23  voq_engine   sign-off     c309635           +62.8        0          +6.9       0         0     240.2 x 198.7
 r23  flat         flat timing  c309635           +50.9 / +108 0          +7.6       n/a       n/a   n/a
+r24  voq_pipe     release      f46ae75           +53.2        0          +7.1       0         0     109.3 x 73.4
+r24  voq_engine   release      f46ae75           +62.8        0          +6.9       0         0     240.2 x 198.7
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
@@ -65,7 +67,7 @@ their slack is the sign-off command's (setup at SS, hold at FF, the top on the
 partition's views), the overflow column gives the sign-off router checker's
 markers (starred where they were not overflow but keepout faults), and DRC is
 the kit's deck. ``runs/signoff.csv`` holds the figures of the last recorded
-run of each level, written by ``signoff run --record``. Runs r13, r15 and r21 are ``make
+run of each level, written by ``signoff run --record``. Runs r13, r15, r21 and r24 are ``make
 signoff`` with the release bars in a fresh checkout, then ``make handoff``.
 Run r16 measured release 1.1's layouts and rebuilt nothing. Run r17's rows are
 the flow's own report of two of its placement trials (its record gives all

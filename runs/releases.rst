@@ -15,6 +15,8 @@ Release Commit   Sign-off runs of record       Release run
                                                r14 byte for byte)
 1.2     b4f1349  r20 (commit aca26a4)          r21 (fresh checkout of 05d4f2e, layouts of
                                                r20 byte for byte)
+1.3     (below)  r23 (commit c309635)          r24 (fresh checkout of f46ae75, layouts of
+                                               r23 byte for byte)
 ======= ======== ============================= ============================================
 
 Release 1.0's commit is 846e8da with one line added to the README, and every

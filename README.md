@@ -76,8 +76,13 @@ Both levels are signed off: the partition's whole sign-off run ends in
 SIGNOFF PASS (29 passed, the change stage's `frozen` table included) and the
 top's in SIGNOFF PASS (31 passed, `frozen`, `levels` and the `die_area_um2`
 goal included), both with `--record` (run r23), and every own check passed in
-the same call. The release run, from a fresh clone with an empty build
-folder, is run r24 (`runs/releases.rst`). RTL freeze stands at commit a0f65aa
+the same call. The release run (run r24) rebuilt both levels in a fresh
+clone of commit f46ae75 with an empty build folder: `make signoff
+SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at both levels with nothing
+open (30 and 32 passed), every own check passing, the record equal to run
+r23's figures and the layouts of run r23 byte for byte, and `make handoff`
+then wrote and checked the hand-off views. The commits after f46ae75 change
+documents, run records and the virus activity report's units. RTL freeze stands at commit a0f65aa
 with one change since, commit 65d714d in `rtl/ahb_regs.sv`, made with the
 failing test that it names.
 
