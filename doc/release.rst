@@ -4,7 +4,7 @@ Hawkbit-VOQ release notes
 Release 1.3
 -----------
 
-Release 1.3 puts spare cells into the base layers of ``voq_pipe`` and
+Release 1.3 is commit 7bf5ae3. It puts spare cells into the base layers of ``voq_pipe`` and
 ``voq_engine``, so that a later change of function can be made in the metal
 and via layers alone, starting from this release's finished layouts. It also
 adds a testbench case for a lone lost event and gives back the SLVT cells

@@ -15,7 +15,7 @@ Release Commit   Sign-off runs of record       Release run
                                                r14 byte for byte)
 1.2     b4f1349  r20 (commit aca26a4)          r21 (fresh checkout of 05d4f2e, layouts of
                                                r20 byte for byte)
-1.3     (below)  r23 (commit c309635)          r24 (fresh checkout of f46ae75, layouts of
+1.3     7bf5ae3  r23 (commit c309635)          r24 (fresh checkout of f46ae75, layouts of
                                                r23 byte for byte)
 ======= ======== ============================= ============================================
 
@@ -26,6 +26,7 @@ timing script's handling of a broken input (run r13). Every commit between
 hand-off manifest's labels (run r15), and the commit after it adds the
 release's row to this table. Every commit between 05d4f2e and release 1.2's
 commit changes documents and run records (run r21); the hand-off was made at
-051c620. Run r18 signed off an earlier layout of release 1.2, which runs r19
+051c620. Every commit between f46ae75 and release 1.3's commit changes
+documents, run records and the virus activity report's units (run r24). Run r18 signed off an earlier layout of release 1.2, which runs r19
 and r20 replaced. The release notes (Hawkbit-VOQ release notes)
 describe each release.

@@ -60,8 +60,8 @@ and the spare row release 1.3's, measured by `make spare-cells`.
 
 ## Status
 
-This is release 1.3 (release notes `doc/release.rst`, releases by commit in
-`runs/releases.rst`). Both levels carry spare cells in their base layers, so
+This is release 1.3, commit 7bf5ae3 (release notes `doc/release.rst`,
+releases by commit in `runs/releases.rst`). Both levels carry spare cells in their base layers, so
 that a later change of function can be made in metal and vias alone: the
 finished layouts of this release are the base layers of later releases, and
 a fresh checkout with an empty build folder rebuilds their DEF and GDS byte
