@@ -73,12 +73,12 @@ Second reading
             ``fabric_rst_n`` falls in its data phase; after        asynchronously by the raw reset; a transfer captured
             release the old write completes with new data.         after the reset ends is still taken.
 20 high     WRED skipped for an empty VOQ alone: a burst to a VOQ  WRED acts only once the depth before the enqueue,      ``directed`` (the drained-VOQ burst in
-            that was filled and drained has its first packet       exact after forwarding, has reached the profile's      every pipe, against the model)
+            that was filled and drained has its first packet       exact after forwarding, has reached the profile's      every pipe, against the model; run r26)
             admitted, but the second finds a depth above 0 and     WRED minimum, so the average falls while the
             the same stale average and is dropped at the old rate. enqueues below it sample the low depth.
 21 high     Release 1.3.1's RTL change committed to ``rtl/``       The change's RTL, model and testbench are patches      make's patched copy, and the ``frozen``
             rebuilds a different base: the metal revision would    that make applies to a copy of release 1.3's           check of release 1.3.1's sign-off of
-            start from layers that were never made.                sources, which stay as they are.                       record against the base
+            start from layers that were never made.                sources, which stay as they are.                       record against the base (run r26)
 == ======== ====================================================== ====================================================== ==========================================
 
 Spare cells

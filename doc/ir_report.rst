@@ -355,8 +355,8 @@ Spot                             VDD, 1.2  VDD, r23  VSS, 1.2  VSS, r23
 partition, profile memory        3.08 mV   3.08 mV   3.02 mV   3.02 mV
 top, node of ``u_pipe3``         9.63 mV   9.65 mV   6.26 mV   6.27 mV
 top, node of ``u_pipe0``         6.35 mV   6.36 mV   9.45 mV   9.47 mV
-top, west edge below ``u_pipe0``, 2.78 mV   3.17 mV   9.21 mV   9.63 mV
-(3.0, 20.5) um
+top, west edge below             2.78 mV   3.17 mV   9.21 mV   9.63 mV
+``u_pipe0``, (3.0, 20.5) um
 top, spine between the status    5.58 mV   5.38 mV   9.32 mV   8.43 mV
 memories, (128.1, 114.5) um
 top, packer in the channel       9.02 mV   9.05 mV   4.58 mV   5.20 mV
@@ -377,6 +377,19 @@ are the changes to make if it must fall. The spine's VSS spot fell by
 0.4 mV or less. The spares draw 0.02 and 0.03 mW, so the change comes from
 the cells that moved around them and the new hold buffers, not from the
 spares themselves.
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 changes the function in metal and vias on release 1.3's
+layouts, with the grid unchanged. In its sign-off runs of record (run r26)
+the partition's worst drops are those of release 1.3 (0.440% on VDD and
+0.431% on VSS, at the profile memory), and the top's are 1.379% on VDD at
+the node of ``u_pipe3`` and 1.375% on VSS at the west edge below
+``u_pipe0``, the same nodes within 0.02 mV. At 1.25 times the virus power the
+block's drop is 2.273% on VDD and 2.258% on VSS. The 38 used spares now
+switch, and the block draws 0.02 mW more (387.03 mW); no node of the top
+moved by more than 0.1 mV on either rail, so no hot spot is new.
 
 The records leave some figures out. Slack before the clock-buffer move of run
 r04 was not recorded at either level, nor the slack on the placed top right

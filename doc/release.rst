@@ -1,6 +1,90 @@
 Hawkbit-VOQ release notes
 =========================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is a metal revision of release 1.3 that changes when WRED acts.
+In release 1.3 a VOQ that a burst filled and the dequeues then drained keeps
+an average near the burst's level, since the average moves only on enqueues.
+When traffic to it resumes, its packets are dropped or marked at the old rate
+while it holds few bytes, and its destination can stay short of traffic
+although the queue has room. The specification (Enqueue) gives the reason in
+full.
+
+What you see change:
+
+- An enqueue is dropped by WRED (``reason`` 2) or marked only when the VOQ's
+  depth before it has reached the profile's WRED minimum, that is when bits
+  23:16 of the depth are at least ``wred_min``. Below that depth it is
+  admitted without a mark, unless a tail or pool drop applies.
+- The average, the LFSR, tail drop, spill and the pool step are unchanged, so
+  the average of a drained VOQ falls as enqueues below the minimum sample its
+  low depth, and WRED takes over from the minimum on as before.
+- A profile whose ``wred_min`` is 0 behaves as in release 1.3.
+- The ``ID`` register reads 0x564F5102 (0x564F5101 in release 1.3).
+
+Nothing else changes at the ports: timing, pins, outline, power grid and the
+hand-off views' format are those of release 1.3.
+
+How it is made. The change is made in the metal and via layers alone, on the
+spare cells of release 1.3's base layers, whose cells all stand where they
+stood. In each partition an 8-bit comparison of the depth's bits 23:16 with
+``wred_min``, on 31 spares of the decide stage's groups, joins the enqueue
+input of the gate ahead of the WRED result register; at the top 7 spares
+decode the ``ID`` address and force the two read-data bits that change (runs
+r25 and r26). Release 1.3's sources stay as they are, so that make rebuilds
+its layouts. The RTL, reference model and testbench of release 1.3.1 are
+patches under ``eco/release_1.3.1/`` that make applies to a copy, and the
+change's lists of gates on spares stand beside them.
+
+The masks that differ from release 1.3's, from ``make mask-list`` (the tables
+are ``doc/mask_list_pipe.inc`` and ``doc/mask_list_top.inc``):
+
+=========== ========================================================
+Level       Masks that differ
+=========== ========================================================
+partition   V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+top         V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+=========== ========================================================
+
+No layer below M1, and not M1 itself, differs at either level.
+
+========================================= ================== ==================
+Target                                    Release 1.3.1      Release 1.3
+========================================= ================== ==================
+setup at SS, partition / top / flat       +53.1 / +62.8 /    +53.2 / +62.8 /
+                                          +50.2 ps           +50.9 ps
+hold at FF, partition / top / flat        +7.1 / +6.9 /      +7.1 / +6.9 /
+                                          +6.8 ps            +7.6 ps
+insertion and skew, ``core_clk``, flat    390.2 ps, 47.6 ps  390.2 ps, 47.6 ps
+placed cells, partition / top / block     14,335 / 21,022 /  14,335 / 21,022 /
+                                          78,362             78,362
+spare cells used, partition / top         31 / 7             0 / 0
+power at virus activity, block            387.03 mW          387.01 mW
+static IR at 1.25 times virus power       VDD 2.27%,         VDD 2.27%,
+                                          VSS 2.26%          VSS 2.26%
+SLVT share, block                         1.2%               1.2%
+throughput, latency                       4.0, 13 cycles     4.0, 13 cycles
+========================================= ================== ==================
+
+The figures of release 1.3.1 are those of the sign-off runs of record of the
+change's configurations (run r26), in which both changed levels ended in
+SIGNOFF PASS and every own check passed on the changed layouts. The release
+run is run r27 (``runs/releases.rst``).
+
+Known weaknesses of release 1.3.1, beyond those of release 1.3:
+
+- The change used every NAND2, NOR2 and BUFx2 of the partition's decide
+  stage group, so a free NAND2, NOR2 or BUFx2 now lies up to 33.8 um from
+  the decide stage, and at the top a NAND2, NOR2 or AO22 up to 38.9 um from
+  the west die edge; a later change there takes spares from farther away.
+- The change's taps on the depth nets cost the partition 0.7 ps of the
+  flow's setup slack at SS (run r25).
+- The sign-off draws no mutant in the new comparison; the directed run's
+  case 20 and the forward run cover it, and the planted release 1.3 layout
+  fails the patched testbench's netlist runs.
+
 Release 1.3
 -----------
 
@@ -359,42 +443,3 @@ empty or a link to an empty folder::
 says that every level and every own check ran without a failure. A stage is
 redone only when the content of its inputs changes, and at the same thread
 count (``THREADS``, 8 by default) a rebuild gives the same layout.
-
-Release 1.3.1
--------------
-
-Release 1.3.1 is a metal revision of release 1.3 that changes when WRED acts.
-In release 1.3 a VOQ that a burst filled and the dequeues then drained keeps
-an average near the burst's level, since the average moves only on enqueues.
-When traffic to it resumes, its packets are dropped or marked at the old rate
-while it holds few bytes, and its destination can stay short of traffic
-although the queue has room. The specification (Enqueue) gives the reason in
-full.
-
-What you see change:
-
-- An enqueue is dropped by WRED (``reason`` 2) or marked only when the VOQ's
-  depth before it has reached the profile's WRED minimum, that is when bits
-  23:16 of the depth are at least ``wred_min``. Below that depth it is
-  admitted without a mark, unless a tail or pool drop applies.
-- The average, the LFSR, tail drop, spill and the pool step are unchanged, so
-  the average of a drained VOQ falls as enqueues below the minimum sample its
-  low depth, and WRED takes over from the minimum on as before.
-- A profile whose ``wred_min`` is 0 behaves as in release 1.3.
-- The ``ID`` register reads 0x564F5102 (0x564F5101 in release 1.3).
-
-Release 1.3's sources stay as they are, so that make rebuilds its layouts. The
-RTL, reference model and testbench of release 1.3.1 are patches that make
-applies to a copy of them, and the change's layout starts from release 1.3's
-base layers.
-
-========================================= ================== ==================
-Target                                    Release 1.3.1      Release 1.3
-========================================= ================== ==================
-setup at SS, partition / top / flat       to be measured     to be measured
-hold at FF, partition / top / flat        to be measured     to be measured
-insertion and skew, ``core_clk``, flat    to be measured     to be measured
-placed cells, partition / top / block     to be measured     to be measured
-static IR at 1.25 times virus power       to be measured     to be measured
-throughput, latency                       to be measured     to be measured
-========================================= ================== ==================

@@ -722,3 +722,9 @@ cells at the top, 54.62 um2 or 1.71%. The largest distance from a point of
 the standard-cell area to a free cell of one type is 26.8 to 29.5 um in the
 partition and 27.9 to 29.2 um at the top, where a flip-flop is up to 99.9 um
 away in the edge strip.
+
+Release 1.3.1 (Enqueue) used 31 spares of the partition's two decide-stage
+groups for its WRED comparison and 7 spares at the top, at the bus
+interface and on the west die edge, for ``ID``. A free NAND2, NOR2 or BUFx2
+then lies up to 33.8 um from the decide stage, and a free NAND2, NOR2 or
+AO22 up to 38.9 um from the top's west edge (run r26).

@@ -59,8 +59,8 @@ voq_pipe     shift   SS     +396.3       0          +19.2       0         r23
 voq_pipe     shift   TT     +603.9       0          +11.2       0         r23
 voq_pipe     shift   FF     +711.4       0          +7.1        0         r23
 voq_engine   func    SS     +62.8        0          +24.7       0         r23
-voq_engine   func    TT     +236.1       0          +13.3       0         r23
-voq_engine   func    FF     +310.4       0          +6.9        0         r23
+voq_engine   func    TT     +207.4       0          +13.3       0         r23
+voq_engine   func    FF     +254.6       0          +6.9        0         r23
 voq_engine   shift   SS     +135.9       0          +24.7       0         r23
 voq_engine   shift   TT     +420.7       0          +13.3       0         r23
 voq_engine   shift   FF     +578.2       0          +6.9        0         r23
@@ -116,8 +116,10 @@ scan input, which is timed for hold in both modes.
    * - voq_engine func
      - setup
      - TT, FF
-     - +236.1, +310.4
-     - input ``p2_adm_ready`` to the partition pin ``u_pipe2/adm_ready``
+     - +207.4, +254.6
+     - ``u_core_reset/rst_n_out`` to output ``fs_valid``; the worst register
+       path is the input ``p2_adm_ready`` to the partition pin
+       ``u_pipe2/adm_ready`` at +236.1 and +310.4 ps
    * - voq_engine both
      - hold
      - SS, TT, FF
@@ -242,6 +244,53 @@ inverters are its designed tree, now with more pins for the spare
 flip-flops. The worst setup endpoint is ``u_pipe3/scan_en`` at the top, at
 the end of the trunk. At the top, the partitions' pins see ``scan_en`` 171.3
 to 437.1 ps after the port at SS.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes the function in metal and vias on release 1.3's
+layouts (run r26, the change's sign-off runs of record; the change itself is
+described in run r25). Every cell stands where it stood, so the clock trees,
+insertion and skew of release 1.3 stay, and only the paths through the
+rerouted nets move.
+
+============ ======= ====== ============ =========== ========
+Level        Mode    Corner Setup WNS ps Hold WNS ps Run
+============ ======= ====== ============ =========== ========
+voq_pipe     func    SS     +53.1        +19.2       r26
+voq_pipe     func    FF     +194.4       +7.1        r26
+voq_engine   func    SS     +62.8        +24.7       r26
+voq_engine   func    FF     +254.6       +6.9        r26
+flat         func    SS     +50.2        +25.9       r26 flat
+flat         func    FF     +234.2       +6.8        r26 flat
+============ ======= ====== ============ =========== ========
+
+The paths that the change touched, each the worst through any net whose pins
+the change connected, on the extracted wires of the change stage:
+
+============ ================================================ ========= ========
+Level        Path                                             Setup SS  Hold FF
+============ ================================================ ========= ========
+voq_pipe     depth bits 23:16 (the D inputs of                +101.1 ps
+             ``u_state.depth_before_e5``) and ``wred_min``
+             (``u_wred.profile_e4``) through the comparison
+             into ``u_wred.wred_hit_e5``
+voq_pipe     the depth nets into ``depth_before_e5`` that                +36.1 ps
+             the taps load
+voq_engine   the registered address index through the ``ID``  +163.3 ps
+             decode into ``u_ahb_regs.hrdata_q[1:0]``
+voq_engine   a net of the read multiplexer that the change               +31.5 ps
+             rerouted
+============ ================================================ ========= ========
+
+The partition's worst path stays the input ``evt_ready`` into the event
+queue, and the change's paths keep at least 48 ps more setup slack than it.
+The taps on the depth nets load the nets that also feed the average's sample
+adder, which cost the flat worst path 0.7 ps (+50.9 to +50.2 ps). Flat hold
+at FF fell from +7.6 to +6.8 ps on the bus input ``ahb_hwdata[4]`` into
+``u_ahb_regs.fs_credits_q[4]``, which the change did not touch; the top's own
+sign-off reads +6.9 ps there in both releases, and the flat difference was
+not examined further. Insertion and skew are those of release 1.3.
 
 Timing exceptions
 -----------------
@@ -444,7 +493,7 @@ The tightest margins are the hold slack, which the flow sets on purpose, and
 the setup of the ready paths that cross the partition boundary and of the
 average's forward in the partition. These are what would be tried next:
 
-- The top's ``adm_ready`` path, the top's worst at TT and FF. ``p<p>_adm_ready``
+- The top's ``adm_ready`` path, the top's worst register path at TT and FF. ``p<p>_adm_ready``
   passes the top unregistered, through an input buffer, to the partition's
   pin, and inside the partition runs through about eleven cells to
   ``u_admission.u_results.head_data`` (run r14's analysis). Compute the result

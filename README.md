@@ -21,33 +21,36 @@ report are `doc/timing_report.rst`, `doc/ir_report.rst` and
 
 ## Targets
 
-Figures come from the sign-off runs of record of release 1.3 (run r23, `make
-signoff SIGNOFF_FLAGS=--record` at commit c309635) and from the project's own
-checks in the same call. "Flat" means both levels' routed netlists and
-parasitics timed as one.
+Figures come from the sign-off runs of record of release 1.3.1 (run r26,
+`make metal-signoff SIGNOFF_FLAGS=--record` at commit 60309a1, the change in
+metal on release 1.3's layouts) and, where the change cannot move them, of
+release 1.3 (run r23, `make signoff SIGNOFF_FLAGS=--record` at commit
+c309635), each with the project's own checks in the same call. "Flat" means
+both levels' routed netlists and parasitics timed as one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 4.0 updates per cycle | 4.0 | virus run, r23 |
-| Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench, r23 |
-| Power virus | all pipes busy, descriptors toggling, every VOQ across watermarks, every memory's ports active | every pipe busy in every cycle; VOQs across `WM1`, `WM2`, `WM3` both ways 100%, 99.6%, 88%; status table, packer and flow-status port active (1,290 cells in 6,450 cycles); an AHB-Lite transfer in every fabric cycle | virus run, r14 (the same run in r23) |
-| Core clock, 1.0 GHz, setup uncertainty 30 ps | met at SS | pipe +53.2 ps, top +62.8 ps (sign-off); flat +50.9 ps | r23 |
-| Fabric clock, 800 MHz, setup uncertainty 38 ps | met at SS | flat +108.1 ps | r23 |
-| Hold, uncertainty 8 ps | met at SS and FF | pipe +7.1 ps, top +6.9 ps (sign-off, FF); flat +7.6 ps | r23 |
-| Scan shift, 100 MHz, `scan_en` timed | met at SS, TT, FF | flat `scan_en` setup +4,557.3 ps, hold +38.9 ps | r23 |
-| Insertion delay | at most 595 ps flat | 390.2 ps core, 327.9 ps fabric | r23 |
-| Skew | at most 100 ps flat | 47.6 ps core, 31.9 ps fabric | r23 |
-| SLVT share | at most 28% of cells | 1.0% partition, 1.9% top, 1.2% block | r23 |
-| Power at virus activity | estimate | 90.30 mW partition, 387.01 mW block (178.5 mW at the specification's memory figures alone) | r23 |
-| Static IR at 1.25 times virus power, both levels | at most 3% per rail | VDD 2.27%, VSS 2.26% | r23 |
-| Static IR at virus power, partition | at most 0.6% | VDD 0.440%, VSS 0.431% | r23 |
-| Static IR at virus power, top | at most 1.8% | VDD 1.378%, VSS 1.375% | r23 |
+| Throughput | at least 4.0 updates per cycle | 4.0 | virus run, r26 |
+| Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench, r26 |
+| Power virus | all pipes busy, descriptors toggling, every VOQ across watermarks, every memory's ports active | every pipe busy in every cycle; VOQs across `WM1`, `WM2`, `WM3` both ways 100%, 99.6%, 88%; status table, packer and flow-status port active (1,290 cells in 6,450 cycles); an AHB-Lite transfer in every fabric cycle | virus run, r14 (the same run in r26) |
+| Core clock, 1.0 GHz, setup uncertainty 30 ps | met at SS | pipe +53.1 ps, top +62.8 ps (sign-off); flat +50.2 ps | r26 |
+| Fabric clock, 800 MHz, setup uncertainty 38 ps | met at SS | flat +108.0 ps | r26 |
+| Hold, uncertainty 8 ps | met at SS and FF | pipe +7.1 ps, top +6.9 ps (sign-off, FF); flat +6.8 ps | r26 |
+| Scan shift, 100 MHz, `scan_en` timed | met at SS, TT, FF | flat `scan_en` setup +4,558.1 ps, hold +38.1 ps | r26 |
+| Insertion delay | at most 595 ps flat | 390.2 ps core, 327.9 ps fabric | r26 |
+| Skew | at most 100 ps flat | 47.6 ps core, 31.9 ps fabric | r26 |
+| SLVT share | at most 28% of cells | 1.0% partition, 1.9% top, 1.2% block | r26 |
+| Power at virus activity | estimate | 90.30 mW partition, 387.03 mW block (about 179.5 mW at the specification's memory figures alone) | r26 |
+| Static IR at 1.25 times virus power, both levels | at most 3% per rail | VDD 2.27%, VSS 2.26% | r26 |
+| Static IR at virus power, partition | at most 0.6% | VDD 0.440%, VSS 0.431% | r26 |
+| Static IR at virus power, top | at most 1.8% | VDD 1.379%, VSS 1.375% | r26 |
 | Starting utilization | 52% | 51.8% partition | r23 |
-| Outline at RTL freeze | 8,030 and 47,740 um2 | 8,026.7 um2 partition, 47,731.0 um2 block | r23 |
-| DRC, LVS | none beyond a stock block's | 0 markers and clean at both levels | r23 |
+| Outline at RTL freeze | 8,030 and 47,740 um2 | 8,026.7 um2 partition, 47,731.0 um2 block | r26 |
+| DRC, LVS | none beyond a stock block's | 0 markers and clean at both levels | r26 |
 | Partition size | about 24,000 cells | 12,196 synthesized, 14,335 placed with 184 spares | r23 |
 | Top size | about 18,000 cells | 17,593 synthesized at 20 pools, 21,022 placed with 469 spares | r23 |
 | Spare cells (release 1.3) | about 1 to 2% of the cell area, no point more than about 30 um from a group | 1.06% partition, 1.71% top; 26.8 to 29.5 um and 27.9 to 29.2 um to a free cell of each type (a top flip-flop up to 99.9 um in the edge strip) | r23 |
+| Metal change (release 1.3.1) | metal and vias only, on the spares | 31 spares in the partition, 7 at the top; masks V1 to M6 (partition) and V1 to M7 (top) differ, none below M1; `frozen` base layers, ports, pins and outline unchanged | r26 |
 | Top repair and hold buffers (release 1.2) | at most 4,500 (9,467 in release 1.1) | 1,150 repair, 194 hold | r23 |
 | Partition hold buffers (release 1.2) | at most 650 (1,206 in release 1.1) | 338 | r23 |
 
@@ -60,31 +63,41 @@ and the spare row release 1.3's, measured by `make spare-cells`.
 
 ## Status
 
-This is release 1.3, commit 7bf5ae3 (release notes `doc/release.rst`,
-releases by commit in `runs/releases.rst`). Both levels carry spare cells in their base layers, so
-that a later change of function can be made in metal and vias alone: the
-finished layouts of this release are the base layers of later releases, and
-a fresh checkout with an empty build folder rebuilds their DEF and GDS byte
-for byte (Hawkbit-VOQ integration notes, Base layers and spare cells). The
-testbench's flood run gains a phase in which one VOQ of a pipe is the only
-event that its pipe loses, the change lists give back the SLVT cells that
-timing does not need, and the cells-by-kind report sorts every SLVT cell by
-the stage that chose it. The RTL and the reference model are those of
-release 1.1; the testbench is release 1.1's with the new phase.
+This is release 1.3.1 (release notes `doc/release.rst`, releases by commit in
+`runs/releases.rst`), a metal revision of release 1.3 (commit 7bf5ae3): WRED
+acts only once a VOQ's depth before the enqueue has reached its profile's
+minimum, so that a drained VOQ with a stale average takes a new burst
+without drops or marks, and `ID` reads 0x564F5102. The change is made in the
+metal and via layers alone, on the spare cells of release 1.3's base layers:
+31 spares in each partition and 7 at the top. Release 1.3's RTL, testbench,
+reference model and flow stay as they are, so that make rebuilds its
+layouts; the change's RTL, model and testbench are patches under
+`eco/release_1.3.1/` that make applies to a copy, beside the lists of gates on
+spares that the metal change stage applies (Hawkbit-VOQ integration notes,
+Base layers and spare cells).
 
-Both levels are signed off: the partition's whole sign-off run ends in
-SIGNOFF PASS (29 passed, the change stage's `frozen` table included) and the
-top's in SIGNOFF PASS (31 passed, `frozen`, `levels` and the `die_area_um2`
-goal included), both with `--record` (run r23), and every own check passed in
-the same call. The release run (run r24) rebuilt both levels in a fresh
-clone of commit f46ae75 with an empty build folder: `make signoff
+Both changed levels are signed off in their own configurations: SIGNOFF PASS
+for `voq_pipe_1_3_1` (30 passed) and `voq_engine_1_3_1` (32 passed), with
+`frozen` holding the base's cells in place, its ports, pins and outline and
+the layers that the change leaves alone, `equiv` proving the changed netlists
+equal to the patched RTL's synthesis, and a planted copy of release 1.3's
+layout failing the patched testbench, all with `--record` (run r26); every
+own check passed on the changed layouts, and the mask list lists V1 to M6
+(and M7 at the top), none below M1. The release run of release 1.3.1 is run
+r27 (`runs/releases.rst`).
+
+Release 1.3 (commit 7bf5ae3) put the spare cells into both levels' base
+layers, added a lone-lost-event phase to the testbench's flood run, and gave
+back the SLVT cells that timing does not need. Its levels are signed off with
+`--record` (run r23: SIGNOFF PASS, 29 and 31 passed, every own check
+passing), and its release run (run r24) rebuilt both levels in a fresh clone
+of commit f46ae75 with an empty build folder: `make signoff
 SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at both levels with nothing
 open (30 and 32 passed), every own check passing, the record equal to run
-r23's figures and the layouts of run r23 byte for byte, and `make handoff`
-then wrote and checked the hand-off views. The commits after f46ae75 change
-documents, run records and the virus activity report's units. RTL freeze stands at commit a0f65aa
-with one change since, commit 65d714d in `rtl/ahb_regs.sv`, made with the
-failing test that it names.
+r23's figures and the layouts of run r23 byte for byte; these layouts are
+the base layers. RTL freeze stands at commit a0f65aa with one change since,
+commit 65d714d in `rtl/ahb_regs.sv`, made with the failing test that it
+names.
 
 Closed:
 - the specification, interface, constraints, integration notes,
@@ -105,6 +118,11 @@ Closed:
   top), with the spare flip-flops clocked from the tree and in their chains,
   and `make spare-cells`, which lists them and the largest distance to a free
   cell of each type;
+- release 1.3.1's change in metal and vias (run r26): the patched testbench
+  passes on the patched RTL and on the changed netlists, and fails on release
+  1.3's RTL and on its routed netlists; the spare-cell report lists the spares
+  that the change used and left (partition 33 used with two ties, 144 free;
+  top 8 and 429);
 - the SLVT cells that timing does not need, given back in the change stage:
   324 to 139 in the partition and 1,026 to 395 at the top, with standard-cell
   leakage from 6.35 to 4.64 uW and from 19.19 to 13.07 uW (run r23);
@@ -130,6 +148,16 @@ Closed:
   its check that a state memory is read only for an operation).
 
 Open and known weaknesses:
+- release 1.3.1's change used every NAND2, NOR2 and BUFx2 of the partition's
+  decide-stage group, so a free cell of those types now lies up to 33.8 um
+  from the decide stage, and at the top a NAND2, NOR2 or AO22 up to 38.9 um
+  from the west die edge (the spare-cell report lists these distances after a
+  change rather than failing on them); its taps on the depth nets cost 0.7 ps
+  of flat setup, and flat hold at FF reads +6.8 ps against +7.6 ps, on a bus
+  input path that the change did not touch (run r26);
+- the bench's twelve runs took 32.4 s and 31.9 s of the 40 s on the patched
+  RTL on a shared machine (run r26), and no drawn mutant lies in the new
+  comparison, which the directed run's new case and the forward run cover;
 - the kit's DRC deck runs on a sample of windows (36 of the partition's 96
   and 100 of the die's 500); LVS traces metal and vias to the cells' pins
   without device extraction, since the kit has no LVS deck; the `rtl` check
