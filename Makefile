@@ -718,7 +718,7 @@ $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	  *) echo "removed $$file, which this hand-off does not hold"; rm $(HANDOFF_DIR)/$$file;; esac; done
 	@find $(HANDOFF_DIR) -mindepth 1 -type d -empty -delete
 	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --sources $(HANDOFF_WORK)/sources \
-	  --levels pipe=voq_pipe top=voq_engine --extraction $(notdir $(HANDOFF_EXTRACTION))
+	  --levels pipe=voq_pipe top=voq_engine --extraction $(notdir $(HANDOFF_EXTRACTION)) --build $(BUILD)
 
 # Start without the last manifest and sign-off copies, so that a hand-off
 # that stops early leaves no folder that looks complete

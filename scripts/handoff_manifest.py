@@ -29,6 +29,7 @@ parser.add_argument("folder")
 parser.add_argument("--sources", required=True, help="folder of the .source records that the make rules write")
 parser.add_argument("--levels", nargs="+", required=True, help="LEVEL=CELL pairs, such as top=voq_engine")
 parser.add_argument("--extraction", required=True, help="the extraction rules that every SPEF comes from")
+parser.add_argument("--build", default="build", help="the build folder whose LEVEL/final.gds the sign-off read")
 arguments = parser.parse_args()
 manifest_name = "manifest.tsv"
 
@@ -70,7 +71,7 @@ for level, cell in levels.items():
         fail(f"the sign-off report of {cell} has no verdict")
     compared = 0
     for other_level, other_cell in levels.items():
-        signed = inputs.get(f"build/{other_level}/final.gds")
+        signed = inputs.get(f"{arguments.build}/{other_level}/final.gds")
         if signed is None:
             continue
         handed = checksums[f"{other_cell}/{other_cell}.gds"]
