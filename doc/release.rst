@@ -71,7 +71,15 @@ throughput, latency                       4.0, 13 cycles     4.0, 13 cycles
 The figures of release 1.3.1 are those of the sign-off runs of record of the
 change's configurations (run r26), in which both changed levels ended in
 SIGNOFF PASS and every own check passed on the changed layouts. The release
-run is run r27 (``runs/releases.rst``).
+run (run r27) rebuilt release 1.3's base layers and the change in a fresh
+checkout of commit 60309a1 with an empty build folder: ``make metal-signoff
+SIGNOFF_FLAGS=--release`` ended in SIGNOFF PASS at both changed levels with
+nothing open (31 and 33 passed), every own check passing, the record equal
+to run r26's and every DEF and GDS byte for byte those of runs r23 and r26.
+``make metal-handoff`` wrote and checked the hand-off views once the
+manifest was given the change's build folder (commit 023f811). Release 1.3's
+own release bars were not run again there; run r24 ran them on the same
+inputs.
 
 Known weaknesses of release 1.3.1, beyond those of release 1.3:
 

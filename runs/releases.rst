@@ -17,6 +17,9 @@ Release Commit   Sign-off runs of record       Release run
                                                r20 byte for byte)
 1.3     7bf5ae3  r23 (commit c309635)          r24 (fresh checkout of f46ae75, layouts of
                                                r23 byte for byte)
+1.3.1   (below)  r26 (commit 60309a1, change's r27 (fresh checkout of 60309a1, base
+                 configurations)               layers of r23 and changed layouts of r26
+                                               byte for byte; hand-off at 023f811)
 ======= ======== ============================= ============================================
 
 Release 1.0's commit is 846e8da with one line added to the README, and every
@@ -27,6 +30,10 @@ hand-off manifest's labels (run r15), and the commit after it adds the
 release's row to this table. Every commit between 05d4f2e and release 1.2's
 commit changes documents and run records (run r21); the hand-off was made at
 051c620. Every commit between f46ae75 and release 1.3's commit changes
-documents, run records and the virus activity report's units (run r24). Run r18 signed off an earlier layout of release 1.2, which runs r19
+documents, run records and the virus activity report's units (run r24).
+Release 1.3.1 is a metal revision on release 1.3's base layers, signed off in
+its own configurations. Every commit between 60309a1 and release 1.3.1's
+commit changes documents, run records and the hand-off manifest's hold of a
+report to its build folder (run r27). Run r18 signed off an earlier layout of release 1.2, which runs r19
 and r20 replaced. The release notes (Hawkbit-VOQ release notes)
 describe each release.

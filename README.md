@@ -83,8 +83,15 @@ the layers that the change leaves alone, `equiv` proving the changed netlists
 equal to the patched RTL's synthesis, and a planted copy of release 1.3's
 layout failing the patched testbench, all with `--record` (run r26); every
 own check passed on the changed layouts, and the mask list lists V1 to M6
-(and M7 at the top), none below M1. The release run of release 1.3.1 is run
-r27 (`runs/releases.rst`).
+(and M7 at the top), none below M1. The release run (run r27) rebuilt
+release 1.3's base layers and the change in a fresh clone of commit 60309a1
+with an empty build folder: `make metal-signoff SIGNOFF_FLAGS=--release`
+ended in SIGNOFF PASS at both changed levels with nothing open (31 and 33
+passed), every own check passing, the record equal to run r26's, the base
+layers byte for byte those of runs r23 and r24 and the changed layouts those
+of run r26; `make metal-handoff` then wrote and checked the change's
+hand-off views. Release 1.3's own `make signoff SIGNOFF_FLAGS=--release` was
+not repeated in that run; run r24 is its release run, on the same inputs.
 
 Release 1.3 (commit 7bf5ae3) put the spare cells into both levels' base
 layers, added a lone-lost-event phase to the testbench's flood run, and gave
