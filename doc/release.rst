@@ -4,7 +4,8 @@ Hawkbit-VOQ release notes
 Release 1.3.1
 -------------
 
-Release 1.3.1 is a metal revision of release 1.3 that changes when WRED acts.
+Release 1.3.1 is commit a7e7b1d, a metal revision of release 1.3 that changes
+when WRED acts.
 In release 1.3 a VOQ that a burst filled and the dequeues then drained keeps
 an average near the burst's level, since the average moves only on enqueues.
 When traffic to it resumes, its packets are dropped or marked at the old rate

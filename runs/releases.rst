@@ -17,7 +17,7 @@ Release Commit   Sign-off runs of record       Release run
                                                r20 byte for byte)
 1.3     7bf5ae3  r23 (commit c309635)          r24 (fresh checkout of f46ae75, layouts of
                                                r23 byte for byte)
-1.3.1   (below)  r26 (commit 60309a1, change's r27 (fresh checkout of 60309a1, base
+1.3.1   a7e7b1d  r26 (commit 60309a1, change's r27 (fresh checkout of 60309a1, base
                  configurations)               layers of r23 and changed layouts of r26
                                                byte for byte; hand-off at 023f811)
 ======= ======== ============================= ============================================

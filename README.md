@@ -63,8 +63,8 @@ and the spare row release 1.3's, measured by `make spare-cells`.
 
 ## Status
 
-This is release 1.3.1 (release notes `doc/release.rst`, releases by commit in
-`runs/releases.rst`), a metal revision of release 1.3 (commit 7bf5ae3): WRED
+This is release 1.3.1, commit a7e7b1d (release notes `doc/release.rst`,
+releases by commit in `runs/releases.rst`), a metal revision of release 1.3 (commit 7bf5ae3): WRED
 acts only once a VOQ's depth before the enqueue has reached its profile's
 minimum, so that a drained VOQ with a stale average takes a new burst
 without drops or marks, and `ID` reads 0x564F5102. The change is made in the
