@@ -78,7 +78,9 @@ Second reading
             the same stale average and is dropped at the old rate. enqueues below it sample the low depth.
 21 high     Release 1.3.1's RTL change committed to ``rtl/``       The change's RTL, model and testbench are patches      make's patched copy, and the ``frozen``
             rebuilds a different base: the metal revision would    that make applies to a copy of release 1.3's           check of release 1.3.1's sign-off of
-            start from layers that were never made.                sources, which stay as they are.                       record against the base (run r26)
+            start from layers that were never made.                sources, which stay as they are.                       record against the base (run r26), and
+                                                                                                                          the release run that rebuilt the base in a
+                                                                                                                          fresh clone (run r28)
 == ======== ====================================================== ====================================================== ==========================================
 
 Spare cells

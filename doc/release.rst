@@ -78,9 +78,14 @@ SIGNOFF_FLAGS=--release`` ended in SIGNOFF PASS at both changed levels with
 nothing open (31 and 33 passed), every own check passing, the record equal
 to run r26's and every DEF and GDS byte for byte those of runs r23 and r26.
 ``make metal-handoff`` wrote and checked the hand-off views once the
-manifest was given the change's build folder (commit 023f811). Release 1.3's
-own release bars were not run again there; run r24 ran them on the same
-inputs.
+manifest was given the change's build folder (commit 023f811). Run r28 then
+ran both releases' release bars in one fresh checkout of commit 7589107 with
+an empty build folder: ``make signoff SIGNOFF_FLAGS=--release`` for release
+1.3 (SIGNOFF PASS, 30 and 32 passed, its layouts byte for byte those of run
+r23), then ``make metal-signoff SIGNOFF_FLAGS=--release`` for the change
+(SIGNOFF PASS, 31 and 33 passed, the changed layouts byte for byte those of
+run r26) and ``make metal-handoff``, with every own check passing and both
+records equal.
 
 Known weaknesses of release 1.3.1, beyond those of release 1.3:
 
@@ -185,8 +190,9 @@ still hold:
   to 99.9 um away in the top's edge strip, which holds gates and buffers
   only.
 - Flat ``fabric_clk`` setup fell from +249.1 to +108.1 ps on the bus read
-  path from the configuration bridge to ``hrdata_q``, which was not examined
-  further.
+  path from the configuration bridge to ``hrdata_q``. The leakage recovery
+  moved 16 of the path's 19 gates from SLVT to RVT, as far as its slack
+  floor allowed (run r28).
 - The top's worst VSS node moved to the die's west edge below ``u_pipe0``,
   9.63 mV against release 1.2's worst of 9.45 mV, and was not cleared.
 

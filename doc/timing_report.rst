@@ -163,9 +163,12 @@ scan input, which is timed for hold in both modes.
 
 The top's run also reports the minimum period of the partition's view at its
 clock pin, with +50.9 ps at SS. The bus read path on ``fabric_clk`` lost
-141 ps against release 1.2 (+249.1 ps then, from the AHB-Lite inputs). The
-bus interface's region holds two spare groups in release 1.3; the path was
-not examined further.
+141 ps against release 1.2 (+249.1 ps then, from the AHB-Lite inputs)
+because of the leakage recovery. Sixteen of its 19 gates were SLVT when the
+change stage began, and ``recover_threshold L R`` moved each to LVT and then
+to RVT while the slack through it stayed above the stage's floor; the
+stage's threshold table lists the last of them with 108.2 ps left (run
+r28).
 
 Clock insertion and skew
 ------------------------
@@ -289,8 +292,11 @@ The taps on the depth nets load the nets that also feed the average's sample
 adder, which cost the flat worst path 0.7 ps (+50.9 to +50.2 ps). Flat hold
 at FF fell from +7.6 to +6.8 ps on the bus input ``ahb_hwdata[4]`` into
 ``u_ahb_regs.fs_credits_q[4]``, which the change did not touch; the top's own
-sign-off reads +6.9 ps there in both releases, and the flat difference was
-not examined further. Insertion and skew are those of release 1.3.
+sign-off reads +6.9 ps there in both releases. The path's cells, wires and
+delays are the same in both; its input budget counts from the register whose
+clock arrival lies nearest the clock's mean, and the change's wires shift
+the top's ``fabric_clk`` leaf nets by up to 0.04 fF, which picked another
+such register with an arrival 0.81 ps earlier at FF (run r28). Insertion and skew are those of release 1.3.
 
 Timing exceptions
 -----------------

@@ -64,6 +64,10 @@ r26  voq_engine   sign-off     60309a1 (1.3.1)   +62.8        0          +6.9   
 r26  flat         flat timing  60309a1 (1.3.1)   +50.2 / +108 0          +6.8       n/a       n/a   n/a
 r27  voq_pipe     release      60309a1 (1.3.1)   +53.1        0          +7.1       0         0     109.3 x 73.4
 r27  voq_engine   release      60309a1 (1.3.1)   +62.8        0          +6.9       0         0     240.2 x 198.7
+r28  voq_pipe     release      7589107 (1.3)     +53.2        0          +7.1       0         0     109.3 x 73.4
+r28  voq_engine   release      7589107 (1.3)     +62.8        0          +6.9       0         0     240.2 x 198.7
+r28  voq_pipe     release      7589107 (1.3.1)   +53.1        0          +7.1       0         0     109.3 x 73.4
+r28  voq_engine   release      7589107 (1.3.1)   +62.8        0          +6.9       0         0     240.2 x 198.7
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a
@@ -86,7 +90,9 @@ metal change stage's own report on its extracted wires, with the router's
 marker count as DRC. Run r26's rows are the sign-off of record of release
 1.3.1's change in its own configurations (``make metal-signoff``); its commit
 holds the figures that the run recorded. Run r27 is that target with the
-release bars in a fresh checkout, then ``make metal-handoff``.
+release bars in a fresh checkout, then ``make metal-handoff``. Run r28 is
+``make signoff`` and then ``make metal-signoff``, both with the release bars,
+in one fresh checkout, then ``make metal-handoff``.
 
 Releases are listed by commit, with the runs that give their figures, in
 ``runs/releases.rst``.

@@ -25,8 +25,10 @@ Figures come from the sign-off runs of record of release 1.3.1 (run r26,
 `make metal-signoff SIGNOFF_FLAGS=--record` at commit 60309a1, the change in
 metal on release 1.3's layouts) and, where the change cannot move them, of
 release 1.3 (run r23, `make signoff SIGNOFF_FLAGS=--record` at commit
-c309635), each with the project's own checks in the same call. "Flat" means
-both levels' routed netlists and parasitics timed as one.
+c309635), each with the project's own checks in the same call. The release
+run of both releases (run r28, a fresh clone of commit 7589107) rebuilt the
+same layouts byte for byte and gave the same figures. "Flat" means both
+levels' routed netlists and parasitics timed as one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -90,8 +92,13 @@ ended in SIGNOFF PASS at both changed levels with nothing open (31 and 33
 passed), every own check passing, the record equal to run r26's, the base
 layers byte for byte those of runs r23 and r24 and the changed layouts those
 of run r26; `make metal-handoff` then wrote and checked the change's
-hand-off views. Release 1.3's own `make signoff SIGNOFF_FLAGS=--release` was
-not repeated in that run; run r24 is its release run, on the same inputs.
+hand-off views. Run r28 then made the whole release run in one fresh clone
+of commit 7589107 with an empty build folder: `make signoff
+SIGNOFF_FLAGS=--release` for release 1.3 (SIGNOFF PASS, 30 and 32 passed,
+layouts byte for byte those of run r23), `make metal-signoff
+SIGNOFF_FLAGS=--release` for the change (SIGNOFF PASS, 31 and 33 passed,
+changed layouts byte for byte those of run r26) and `make metal-handoff`,
+with every own check passing and the figures of the table below.
 
 Release 1.3 (commit 7bf5ae3) put the spare cells into both levels' base
 layers, added a lone-lost-event phase to the testbench's flood run, and gave
@@ -161,7 +168,9 @@ Open and known weaknesses:
   from the west die edge (the spare-cell report lists these distances after a
   change rather than failing on them); its taps on the depth nets cost 0.7 ps
   of flat setup, and flat hold at FF reads +6.8 ps against +7.6 ps, on a bus
-  input path that the change did not touch (run r26);
+  input path that the change did not touch, whose input budget now counts
+  from another register nearest the clock's mean arrival, 0.81 ps earlier at
+  FF (runs r26 and r28);
 - the bench's twelve runs took 32.4 s and 31.9 s of the 40 s on the patched
   RTL on a shared machine (run r26), and no drawn mutant lies in the new
   comparison, which the directed run's new case and the forward run cover;
@@ -188,8 +197,9 @@ Open and known weaknesses:
   gates and buffers only, because flip-flops there drew the clock tree to the
   die's corners (run r22);
 - flat `fabric_clk` setup fell from +249.1 to +108.1 ps, on the bus read path
-  from the bridge's pending pool register to `hrdata_q`; the path was not
-  examined further (run r23);
+  from the bridge's pending pool register to `hrdata_q`, because the leakage
+  recovery moved 16 of its 19 gates from SLVT to RVT as far as its slack floor
+  allowed (runs r23 and r28);
 - the top's worst VSS node is new, 9.63 mV at the die's west edge below
   `u_pipe0`, against 9.45 mV at `u_pipe0`'s node in release 1.2; it was not
   cleared (Hawkbit-VOQ static IR drop);
