@@ -547,17 +547,8 @@ top-ir: top-bumps $(BUILD)/pipe/reports/ir_power.txt $(BUILD)/top/$(IR_STAGE).od
 # Scan shift and reset simulations
 include scripts/checks.mk
 
-# Mask list of a metal change
-include scripts/mask_list.mk
-
 # Synthesized cells by unit
 include tools/unit_cells.mk
-
-# Release 1.3.1's sources, patched from release 1.3's
-include scripts/release_1_3_1.mk
-
-# Metal changes of a release on the finished layouts
-include scripts/metal_change.mk
 
 # Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
 # partition and then on the top, and the project's own checks. Every step runs,

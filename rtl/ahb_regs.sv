@@ -50,7 +50,7 @@ module ahb_regs
   localparam logic [5:0] INDEX_ID = 6'd38;
   localparam logic [5:0] INDEX_STATUS = 6'd39;
   localparam logic [5:0] INDEX_PROF_COMMIT = 6'd40;
-  localparam logic [31:0] BLOCK_ID = 32'h564F_5101;
+  localparam logic [31:0] BLOCK_ID = 32'h564F_5102;
 
   // Wait cycles after a commit before the pipes' busy flags are trusted
   localparam logic [1:0] COMMIT_SETTLE = 2'd3;

@@ -161,7 +161,7 @@ module voq_wred
 
   always_ff @(posedge clk) begin
     profile_e5 <= profile_e4;
-    wred_hit_e5 <= operation_e4.enqueue & wred_test(wred_average_e4, profile_e4.slope, profile_e4.wred_min, slope_floor_e4, random_e4);
+    wred_hit_e5 <= operation_e4.enqueue & wred_test(wred_average_e4, profile_e4.slope, profile_e4.wred_min, slope_floor_e4, random_e4) & (sample_e4[12:5] >= profile_e4.wred_min);
     forward1_e5 <= operation_valid(operation_e5) & (operation_e5.voq == operation_e4.voq);
     average_held_e5 <= average_held_e4;
     held_base_e5 <= average_held_e4 - (average_held_e4 >> profile_e4.weight);
