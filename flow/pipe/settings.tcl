@@ -1,8 +1,10 @@
 # voq_pipe layout settings
 
 # Outline
-set start_utilization 0.52
-set aspect_ratio 1.5
+# Release 1.3 sized the die for 52% starting utilization at 1.5:1. Later
+# releases keep that outline, so that each one drops into the same place.
+set die_width 109.296
+set die_height 73.44
 
 # Memories
 set state_master fakeregfile_128x64
