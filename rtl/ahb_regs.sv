@@ -50,7 +50,7 @@ module ahb_regs
   localparam logic [5:0] INDEX_ID = 6'd38;
   localparam logic [5:0] INDEX_STATUS = 6'd39;
   localparam logic [5:0] INDEX_PROF_COMMIT = 6'd40;
-  localparam logic [31:0] BLOCK_ID = 32'h564F_5102;
+  localparam logic [31:0] BLOCK_ID = 32'h564F_5103;
 
   // Wait cycles after a commit before the pipes' busy flags are trusted
   localparam logic [1:0] COMMIT_SETTLE = 2'd3;
@@ -152,9 +152,9 @@ module ahb_regs
       end
       default: begin
         decode_index = {1'b0, word[4:0]};
-        if (word[9:5] == 5'b00010 && word[4:0] < 5'(POOL_COUNT)) begin
+        if (word[9:5] == 5'b00010 && 32'(word[4:0]) < POOL_COUNT) begin
           decode_bridged = 1'b1;
-        end else if (word[9:5] == 5'b00100 && word[4:0] < 5'(POOL_COUNT)) begin
+        end else if (word[9:5] == 5'b00100 && 32'(word[4:0]) < POOL_COUNT) begin
           decode_level = 1'b1;
           decode_writable = 1'b0;
         end else begin
@@ -206,7 +206,7 @@ module ahb_regs
     end
   end
 
-  assign ahb_hreadyout = (~address_valid_q | error_second_q | read_done_q | write_now) & rst_n;
+  assign ahb_hreadyout = ~address_valid_q | ((error_second_q | read_done_q | write_now) & rst_n);
   assign ahb_hresp = error_now | error_second_q;
 
   // Share the read multiplexer with the bridge outside a read's data phase

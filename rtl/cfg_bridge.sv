@@ -331,5 +331,6 @@ module cfg_bridge
 
   // Checks
   no_launch_in_flight: assert property (@(posedge fabric_clk) disable iff (!link_fabric_rst_n) (launch_config || launch_level) |-> !request_q);
+  level_data_held: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n) level_done |-> (snapshot_data == $past(snapshot_data, 1)) && (snapshot_data == $past(snapshot_data, 2)));
 
 endmodule

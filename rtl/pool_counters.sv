@@ -101,17 +101,15 @@ module pool_counters
 
   clock_gate u_snapshot_gate (
     .clk       (clk),
-    .enable    (snapshot_load | ~rst_n),
+    .enable    (snapshot_load),
     .test_mode (test_mode),
     .gated_clk (snapshot_clk)
   );
 
+  // Load the snapshot without reset, so that a core reset can't change it
+  // while the fabric side takes it. It is read only after a load.
   always_ff @(posedge snapshot_clk) begin
-    if (!rst_n) begin
-      snapshot_q <= 32'd0;
-    end else begin
-      snapshot_q <= snapshot_next;
-    end
+    snapshot_q <= snapshot_next;
   end
 
   assign snapshot_data = snapshot_q;

@@ -54,7 +54,7 @@ module voq_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 4'd8;
-      last_dequeue <= 1'b0;
+      last_dequeue <= 1'b1;
       lfsr <= 32'h0000_0001;
     end else begin
       credit <= credit - 4'(enqueue_pop | dequeue_pop) + 4'(result_release);
