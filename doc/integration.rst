@@ -27,6 +27,10 @@ After a core reset the block assumes ``FS_CREDITS`` credits and sends the status
 of every destination once, so a receiver that kept its state across the reset
 would see a wrong credit count.
 
+After a fabric reset that cut a profile commit, commit the row again: the
+pipes may hold different profiles in that row until then, and the staging
+registers keep the profile.
+
 The AHB-Lite master should leave reset no earlier than the block. A transfer
 presented in the first cycle after ``fabric_rst_n`` rises is taken and waits
 until the block's register logic leaves reset.

@@ -100,7 +100,9 @@ Bits      Field         Enqueue                                            Deque
 1         ``ok``        admitted                                           1, or 0 on underflow
 2         ``dram``      admitted to DRAM                                   descriptor's ``dram``
 3         ``mark``      admitted with an ECN mark                          0
-4         ``full``      pool-full bit of the profile's pool as used        0
+4         ``full``      pool-full bit of the profile's pool in the         0
+                        decide cycle, for every enqueue (0 for a pool of
+                        ``POOL_COUNT`` or above)
 9:5       ``pool``      the profile's pool                                 descriptor's ``pool``
 11:10     ``reason``    0 admitted, 1 tail drop, 2 WRED drop, 3 pool full  0
 12        ``empty``     the VOQ was empty before the operation             the VOQ is empty after the operation
@@ -176,11 +178,16 @@ Offset      Name              Access Reset       Description
                                                  during the read
 =========== ================= ====== =========== ==================================================
 
+Bits above a register's width are ignored on writes and read as 0.
 ``PROF_LO`` and ``PROF_HI`` have no reset: they keep their value across a
 fabric reset, and their value after power-up is undefined.
 The profile memories are not initialized by any reset: write all 32 profiles
 before traffic. ``STATUS`` bit 1 is high from the ``PROF_COMMIT`` data phase
-until every pipe has written its memory.
+until every pipe has written its memory. ``STATUS`` bit 0 comes from the core
+clock through a two-stage synchronizer, so it can still read 1 for up to three
+fabric cycles after ``core_rst_n`` falls. A fabric reset alone leaves the core
+ready, so bit 0 reads 1 again about two fabric cycles after the register logic
+leaves reset, while the reload of the configuration is still running.
 
 Profile format
 --------------
@@ -226,6 +233,7 @@ Profile row written while read              Every decision uses the whole old or
                                             the specification (Profile commit) for the window.
 Pool level read while it changes            The value read is the counter at one core cycle during the
                                             read's data phase.
+Pool level read during a core reset         The counter before the reset or after it.
 Pool counter hit by several pipes at once   All deltas of that cycle are added together.
 Dequeue longer than the VOQ's depth         The depth becomes 0, the result has ``ok`` = 0, and the pool
                                             delta is still the descriptor's length.

@@ -210,12 +210,12 @@ level. If the queue is still
 full, the VOQ is marked pending again. A write to ``WM1``, ``WM2`` or ``WM3``
 marks all 1,024 VOQs pending, which sweeps every VOQ through the new
 watermarks. A refresh is issued only while fewer than four events wait in the
-queue or are on their way to it, so a sweep keeps the queue short and a status
-change that follows it waits behind at most a few events.
+queue or are on their way to it, so a sweep keeps the queue short (see Latency
+and throughput for the delay of a status change behind it).
 
-The pipes therefore never stall for events. A status change is sent within
-the latency budget while the changes of all pipes together, sweeps included,
-need no more than two status-table rows per cycle (one per bank) on average. Beyond that rate, the changes that
+The pipes therefore never stall for events. While the changes of all pipes
+together, sweeps included, need no more than two status-table rows per cycle
+(one per bank) on average, no change is deferred. Beyond that rate, the changes that
 do not fit are deferred and reach the fabric as soon as the pipe has idle issue
 slots; the descriptor throughput stays at four updates per cycle.
 
@@ -323,7 +323,9 @@ of ``POOL_COUNT`` or above is never full, and its deltas count nowhere.
 
 A delta from an operation decided in core cycle ``c`` in any pipe is reflected
 in the pool-full bits that decisions use from cycle ``c+7`` on, and in none
-before. The result of an enqueue carries the bit that its decision used.
+before. The result of every enqueue, whatever its outcome, carries the bit of
+its profile's pool in its decide cycle, and 0 for a pool of ``POOL_COUNT`` or
+above.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -339,7 +341,9 @@ read takes its data in the first cycle of its data phase, so reads back to back
 leave the bridge every other cycle. The new value is used by every decision that starts more than
 24 core cycles after the write's data phase ends, and by none that starts
 before it begins; in between a decision uses the whole old or the whole new
-value.
+value. A decision starts in the cycle in which its descriptor is issued. A
+fabric reset within that window may keep the write from taking effect (see
+Reset of one domain alone).
 
 After either reset the bridge sends every register again, in the order
 ``WM1`` to ``WM3``, ``FS_CREDITS``, ``POOL_LIMIT[0]`` upwards, and then a mark
@@ -365,10 +369,12 @@ the memory. The pipe then grants, its fabric side writes the memory, drops the
 request, and the core side drops the bypass once it sees the request fall.
 Every decision uses the whole old or the whole new profile, never a mix.
 
-A decision that starts more than 40 core cycles after the ``PROF_COMMIT`` data
-phase ends uses the new profile, and one that starts before that data phase
-uses the old one. ``STATUS`` bit 1 stays high until every pipe has finished, and
-a commit while it is high is refused with ERROR.
+A decision that starts (its descriptor is issued) more than 40 core cycles
+after the ``PROF_COMMIT`` data phase ends uses the new profile, and one that
+starts before that data phase uses the old one. ``STATUS`` bit 1 stays high
+until every pipe has finished, and a commit while it is high is refused with
+ERROR. A fabric reset during a commit decides its outcome in each pipe
+separately (see Reset of one domain alone).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,11 +398,19 @@ grouping into cells, is free.
 
 A fabric reset alone returns the registers to their reset values, except the
 profile staging registers, which keep theirs. ``cfg_bridge`` sends the reset
-values to the core domain. The pipes keep running. A profile commit in
-progress either finishes or is cancelled as a whole: if the reset arrives
-before the memory is written, the bypass is dropped and the row keeps the old
-profile. The handshakes are four-phase and levels return to zero on either
-reset, so neither reset can be taken as a commit or a configuration write.
+values to the core domain. The pipes keep running. In each pipe a profile
+commit in progress either finishes or is cancelled as a whole: if the reset
+arrives before that pipe's memory is written, the bypass is dropped and the
+row keeps the old profile. Each pipe runs its own request and grant, so one
+pipe can write its row while another is cancelled. Every row then holds the
+whole old or the whole new profile, but the pipes can differ, and ``STATUS``
+bit 1 reads 0 after the reset. Software must commit the row again after a
+fabric reset that cut a commit. The staging registers still hold the profile.
+A bridged write whose 24-cycle window (see Configuration) a fabric reset cuts
+may not take effect. The core then keeps the value that it had until the reset
+values arrive, and the register is at its reset value anyway. The handshakes
+are four-phase and levels return to zero on either reset, so neither reset can
+be taken as a commit or a configuration write.
 
 AHB-Lite
 ~~~~~~~~
@@ -432,6 +446,18 @@ Total                                                   14
 The implementation takes 13 cycles, seven in the pipe and six in the top,
 because the top's merge and packer entry share a cycle. An uncontended change
 (idle pipes, no event waiting, credits available) takes exactly 13 cycles.
+
+A sweep delays a status change, although no pipe is busy. The change's event
+then waits behind at most seven events of its own pipe: four that the refresh
+limit lets wait in the event queue or travel to it, the queue's output register
+and the two entries of the boundary buffer. A bank's merge takes the requesting
+pipes in turn, so each of these events, and the change itself, waits at most
+three cycles for the other pipes. That adds at most 31 cycles. With credits
+available and no other status change queued, the change is therefore sent
+within 44 cycles if no further status reaches the packer in the cycle after
+it. If the sweep's own changes keep arriving, its cell leaves when it is full
+or in the first cycle without an arrival (see Packer and credits). The 15-cycle
+budget applies without contention only.
 
 Each pipe issues one operation per cycle while descriptors wait and results
 are taken, so the block performs four VOQ updates per cycle.
