@@ -4,7 +4,7 @@ Hawkbit-VOQ constraints
 Each level has one constraint file that defines its clocks, derates, drivers,
 loads and port budgets, and a small file for each use of it. Sign-off times the
 ``func`` and ``shift`` modes from the mode files, the layout flow reads its own
-file, and the partition's timing views are written from a fourth. The
+file, and the timing views are written from a fourth. The
 specification (Hawkbit-VOQ specification) defines the modes and the budgets.
 
 ============================ ================================== ==================================
@@ -14,7 +14,7 @@ common part                  ``flow/pipe/voq_pipe.sdc``         ``flow/top/voq_e
 sign-off, ``func``           ``flow/pipe/voq_pipe_func.sdc``    ``flow/top/voq_engine_func.sdc``
 sign-off, ``shift``          ``flow/pipe/voq_pipe_shift.sdc``   ``flow/top/voq_engine_shift.sdc``
 layout flow                  ``flow/pipe/voq_pipe_layout.sdc``  ``flow/top/voq_engine_layout.sdc``
-partition timing views       ``flow/pipe/voq_pipe_views.sdc``
+timing views                 ``flow/pipe/voq_pipe_views.sdc``   ``flow/top/voq_engine_views.sdc``
 ============================ ================================== ==================================
 
 The files are in picoseconds and femtofarads.
@@ -51,6 +51,7 @@ descriptors and their ready                   core       450 ps      4,000 ps
 admission results and ``adm_ready``           core       400 ps      4,000 ps
 flow-status cells and ``fs_credit``           core       550 ps      4,000 ps
 AHB-Lite inputs                               fabric     500 ps      4,000 ps
+``fabric_rst_n``, its release                 fabric     500 ps      4,000 ps
 AHB-Lite outputs                              fabric     600 ps      4,000 ps
 scan inputs and outputs                       own        400, 500    4,000 ps
 ``scan_en``                                   both       held at 0   4,000 ps
@@ -80,7 +81,8 @@ Timing exceptions
 
 The table lists every exception of the sign-off files, with the endpoints
 that it covers in the sign-off runs of record (runs r14 and r20, which
-agree), and what backs it.
+agree, and run r29 for the top's reset exceptions), and what backs it. The
+other counts were not taken again on the layouts of run r29.
 The sign-off command counts an endpoint once for each exception and mode that
 covers it, which gives its figure of excepted endpoints.
 
@@ -156,13 +158,35 @@ but the shift-period bound takes precedence. The sign-off runs of record count
      - every clock-gate test pin
      - As in the partition.
    * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path
-       -hold`` from ``core_rst_n`` and ``fabric_rst_n``
+       -hold`` from ``core_rst_n``
      - both
-     - 17: the four reset synchronizers, the AHB address-phase valid flag and
-       the partitions' reset pins
-     - The reset and flag schemes of the crossing check. The testbench takes
-       an AHB transfer in the first cycle after ``fabric_rst_n`` rises, and
-       asserts each reset alone in mid-traffic.
+     - 8: the two stages of both core reset synchronizers and the
+       partitions' ``core_rst_n`` pins
+     - ``core_rst_n`` is asynchronous. The reset scheme of the crossing check
+       proves that it reaches only its synchronizers. The testbench run
+       ``core_reset`` asserts it alone in mid-traffic, with an access in the
+       first cycle after.
+   * - ``set_max_delay`` of the AHB-Lite input budget plus 1,000 ps,
+       ``-ignore_clock_latency``, and ``set_false_path -hold``, from the
+       falling edge of ``fabric_rst_n``
+     - both
+     - 4: the partitions' ``fabric_rst_n`` pins, whose timing views check
+       the assertion
+     - The AHB-Lite reset may be asserted asynchronously, and each partition
+       takes it at its own synchronizer (reset scheme of the partition's
+       crossing check). The bound counts from the port, so it holds the path
+       inside the block to one core period after the input budget. The
+       testbench run ``fabric_reset`` asserts it in mid-traffic and in a
+       write's data phase.
+   * - the same, from the rising edge of ``fabric_rst_n`` to ``core_clk``
+     - both
+     - 2: the two stages of the fabric reset's synchronizer in the core
+       clock (``u_cfg_bridge.u_fabric_reset_core``)
+     - Its release crosses clocks into a synchronizer (reset scheme of the
+       crossing check). The release into the fabric clock is not excepted:
+       it is timed for recovery and removal at the address-phase flag and the
+       two stages of the top's fabric reset synchronizer against the 500 ps
+       budget (run r29).
    * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path
        -hold``, ``core_clk`` to ``fabric_clk``
      - both
@@ -212,11 +236,18 @@ Sign-off times without them.
    * - ``set_false_path -setup`` from ``test_mode``
      - ``test_mode`` is static. It is set before a test starts, and both
        sign-off modes hold it constant, so its hold is still repaired.
-   * - ``set_false_path`` from ``core_rst_n`` and ``fabric_rst_n`` (timing
-       views only)
+   * - ``set_false_path`` from ``core_rst_n`` and ``fabric_rst_n`` (the
+       partition's timing views)
      - The raw resets reach only the partition's own synchronizers, so the
        view carries no check at their pins. A check there would take the
        top's unclocked reset wire for an unconstrained path.
+   * - ``set_false_path`` from ``core_rst_n``, from the falling edge of
+       ``fabric_rst_n``, and from its rising edge to ``core_clk`` (the top's
+       timing views)
+     - As for the partition, the core reset and the fabric reset's
+       assertion are asynchronous, so the view carries no arc from them. The
+       fabric reset's release into the fabric clock keeps its check, so the
+       chip times it against its 500 ps budget.
 
 Multicycle paths
 ----------------

@@ -47,6 +47,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# The fabric reset is the AHB-Lite reset: its release is timed like an AHB input
+[[timing.port]]
+name = ["fabric_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
 # The bump source points are generated from the power grid
 [[rebuilt]]
 committed = "flow/top/bumps.toml"
@@ -77,7 +83,7 @@ reason = "bits 255:244 of a flow-status cell are reserved and always 0, as the i
 scheme = "other"
 from = ["fabric_rst_n"]
 to = ["u_ahb_regs.address_valid_q"]
-reason = "the AHB address-phase flag is cleared asynchronously by the raw fabric reset and set only by a bus transfer on fabric_clk, so its release can't meet a set; the bench checks an access in the first cycle after the reset ends"
+reason = "the raw fabric reset clears the AHB address-phase flag directly, so that a transfer in the first cycle after the release is taken; the reset is the AHB-Lite reset, released within the AHB input budget after a fabric_clk edge, and its release is timed as recovery and removal at the flag against fabric_clk (port entry below); its assertion is asynchronous"
 
 [[crossing]]
 scheme = "reset"
@@ -105,4 +111,4 @@ reason = "the held register value, index and kind are loaded before the request 
 scheme = "qualified"
 from = ["u_pool_counters.snapshot_q"]
 to = ["u_ahb_regs.hrdata_q"]
-reason = "the pool level snapshot is loaded before the acknowledge rises and kept until the next request, and the fabric side reads it only once the synchronized acknowledge is seen"
+reason = "the pool level snapshot has no reset: it is loaded before the acknowledge rises and kept until the next load, across a core reset too, and the fabric side reads it only once the synchronized acknowledge is seen; the assertion level_data_held checks that it holds for the two fabric edges before the read takes it"

@@ -131,12 +131,33 @@ set_input_delay {*}$fabric -min 0 -add_delay $test_control
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
 
-# Raw resets are asynchronous and only reach the reset synchronizers, the
-# AHB address flag and the outputs that they gate. Bound them to one core
-# period instead of a clocked budget, and drop hold because the synchronizers
-# take care of release.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# Core reset
+# core_rst_n is asynchronous and reaches only the core reset synchronizers and
+# the outputs that they gate. Bound it to one core period instead of a
+# clocked budget, and drop hold because the synchronizers retime its release.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Fabric reset
+# fabric_rst_n is the AHB-Lite reset. It clears the address-phase flag
+# directly, so that a transfer in the first cycle after the release is taken,
+# and its release must therefore come within the AHB input budget after a
+# fabric_clk edge. Recovery and removal are timed at the flag and at the fabric
+# reset synchronizers like any AHB input.
+set fabric_reset [get_ports fabric_rst_n]
+set_input_delay {*}$fabric -max $ahb_input_budget $fabric_reset
+set_input_delay {*}$fabric -min 0 $fabric_reset
+
+# The assertion is asynchronous, and the partitions take it at their own
+# synchronizers. Bound it to one core period, as for core_rst_n, and drop
+# hold. The bound counts from the port and so includes the input delay.
+set fabric_reset_bound [expr {$ahb_input_budget + 1000}]
+set_max_delay $fabric_reset_bound -ignore_clock_latency -fall_from $fabric_reset
+set_false_path -hold -fall_from $fabric_reset
+
+# The release also reaches the fabric reset's synchronizer in the core clock
+set_max_delay $fabric_reset_bound -ignore_clock_latency -rise_from $fabric_reset -to [get_clocks core_clk]
+set_false_path -hold -rise_from $fabric_reset -to [get_clocks core_clk]
 
 # The clocks are asynchronous and every crossing goes through a synchronizer
 # or a held register whose enable is synchronized. Bound the data path to one

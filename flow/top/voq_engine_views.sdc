@@ -6,8 +6,10 @@ set port_drivers 0
 
 source [file join [file dirname [info script]] voq_engine.sdc]
 
-# The raw resets are asynchronous and reach only the block's own reset
-# synchronizers, the AHB address flag and the outputs that they gate, so the
+# The core reset and the fabric reset's assertion are asynchronous, so the
 # view carries no check or arc from them. A check at their pins would take
-# the chip's unclocked reset wire for an unconstrained path.
-set_false_path -from [get_ports {core_rst_n fabric_rst_n}]
+# the chip's unclocked reset wire for an unconstrained path. The fabric
+# reset's release keeps its check against fabric_clk.
+set_false_path -from [get_ports core_rst_n]
+set_false_path -fall_from [get_ports fabric_rst_n]
+set_false_path -rise_from [get_ports fabric_rst_n] -to [get_clocks core_clk]
