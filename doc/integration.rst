@@ -19,8 +19,18 @@ both clocks run at 100 MHz.
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low, and may be
-asserted alone or together. Each is synchronized inside the block.
+``core_rst_n`` and ``fabric_rst_n`` are active low, and may be asserted alone or
+together. Each is synchronized inside the block. ``core_rst_n`` is
+asynchronous.
+
+``fabric_rst_n`` is the block's AHB-Lite reset (HRESETn). It may be asserted at
+any time, but it must be released synchronously, at most 500 ps after a rising
+edge of ``fabric_clk`` at the block's pin, like the other AHB-Lite inputs,
+because it clears the address-phase flag directly. The hand-off timing views
+carry this as a recovery and removal check at ``fabric_rst_n`` against
+``fabric_clk``. While ``fabric_rst_n`` is low the bus master must present only
+IDLE transfers to the block, and ``ahb_hreadyout`` stays high, so an
+interconnect that routes it is not stalled.
 
 The flow-status receiver must be reset by the same ``core_rst_n`` as the block.
 After a core reset the block assumes ``FS_CREDITS`` credits and sends the status
@@ -31,9 +41,10 @@ After a fabric reset that cut a profile commit, commit the row again: the
 pipes may hold different profiles in that row until then, and the staging
 registers keep the profile.
 
-The AHB-Lite master should leave reset no earlier than the block. A transfer
-presented in the first cycle after ``fabric_rst_n`` rises is taken and waits
-until the block's register logic leaves reset.
+A transfer presented in the first cycle after ``fabric_rst_n`` rises is taken
+and waits, with ``ahb_hreadyout`` low, until the block's register logic leaves
+reset. IDLE and BUSY transfers get a zero-wait OKAY response then as at any
+other time.
 
 Start-up
 --------

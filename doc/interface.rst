@@ -18,7 +18,8 @@ Port                        Dir    Clock     Description
 ``core_clk``                in               core clock, 1.0 GHz
 ``fabric_clk``              in               fabric clock, 800 MHz, asynchronous to ``core_clk``
 ``core_rst_n``              in     async     core reset, active low
-``fabric_rst_n``            in     async     fabric reset, active low
+``fabric_rst_n``            in     fabric    fabric reset (AHB-Lite HRESETn), active low, asserted
+                                             asynchronously, released after a ``fabric_clk`` edge
 ``p<p>_enq_valid``          in     core      enqueue descriptor valid
 ``p<p>_enq_data[63:0]``     in     core      enqueue descriptor
 ``p<p>_enq_ready``          out    core      enqueue descriptor ready
@@ -110,12 +111,12 @@ Bits      Field         Enqueue                                            Deque
 31:25     ``tag``       descriptor's ``tag``                               descriptor's ``tag``
 ========= ============= ================================================== ====================================
 
-In release 1.3.1 an enqueue gets ``reason`` 2 or ``mark`` 1 only when the
+From release 1.3.1 on, an enqueue gets ``reason`` 2 or ``mark`` 1 only when the
 VOQ's depth before it, after every earlier operation of the pipe, has reached
 its profile's WRED minimum (bits 23:16 of the depth at least ``wred_min``).
 Release 1.3 can drop or mark below that depth while the VOQ's average is above
-the minimum. Tail drop, spill, pool drops and the average are the same in both
-releases (see the specification, Enqueue).
+the minimum. Tail drop, spill, pool drops and the average are the same in every
+release (see the specification, Enqueue).
 
 Flow-status cell
 ----------------
@@ -153,13 +154,16 @@ two-cycle ERROR response and changes nothing. Reads take one wait state;
 ``POOL_LEVEL`` reads take more while the snapshot crosses to the fabric clock.
 Writes take no wait state unless the configuration bridge is busy (see the
 specification, Configuration). A read of ``PROF_COMMIT`` returns 0 with OKAY.
-IDLE and BUSY transfers get a zero-wait OKAY response.
+IDLE and BUSY transfers get a zero-wait OKAY response, also in the cycles after
+a fabric reset, and ``ahb_hreadyout`` is high while ``fabric_rst_n`` is low. A
+transfer presented in the first cycle after ``fabric_rst_n`` rises is taken
+and waits until the register logic leaves reset.
 
 =========== ================= ====== =========== ==================================================
 Offset      Name              Access Reset       Description
 =========== ================= ====== =========== ==================================================
-0x000       ``ID``            RO     0x564F5102  block identifier and version (0x564F5101 in release
-                                                 1.3)
+0x000       ``ID``            RO     0x564F5103  block identifier and version (0x564F5101 in release
+                                                 1.3, 0x564F5102 in release 1.3.1)
 0x004       ``STATUS``        RO     0           bit 0: core ready (configuration loaded, status
                                                  table cleared, and every pipe's descriptor ready
                                                  seen high since the core reset); bit 1: profile
@@ -212,11 +216,11 @@ Case                                        Outcome
 =========================================== ====================================================================
 Two operations on one VOQ back to back      The second sees every effect of the first (depth, DRAM mode,
                                             pointers). Its WRED test uses the average before the first's
-                                            update (specification, Average and LFSR). In release 1.3.1
-                                            the test applies only if the depth that the first left has
+                                            update (specification, Average and LFSR). From release 1.3.1
+                                            on, the test applies only if the depth that the first left has
                                             reached the profile's WRED minimum.
-Enqueue on a VOQ below its WRED minimum     Release 1.3 drops or marks on the average alone. Release 1.3.1
-while its average is above it               admits without a mark, unless a tail or pool drop applies, and
+Enqueue on a VOQ below its WRED minimum     Release 1.3 drops or marks on the average alone. Later releases
+while its average is above it               admit without a mark, unless a tail or pool drop applies, and
                                             updates the average from the low depth.
 Enqueue and dequeue valid in one cycle      Both are accepted; the arbiter issues them one after the other,
                                             alternating when both wait. The issue order is the result order.

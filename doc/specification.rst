@@ -45,15 +45,18 @@ Clock          Period   Serves
 ``fabric_clk`` 1.250 ns AHB-Lite, the register file, the profile memories' write ports
 ============== ======== =================================================================
 
-The clocks are asynchronous. ``core_rst_n`` and ``fabric_rst_n`` are
-asynchronous, active low, and independent. Each level synchronizes each raw
-reset with its own ``reset_sync``: assertion is asynchronous, and release
-follows two rising edges of that domain's clock. All other flip-flops take a
-synchronous reset from the synchronizer output, because the kit has no scan
-flip-flop with an asynchronous reset. Every valid and ready output of both
-levels, and ``ahb_hreadyout``, is gated by the asynchronously asserted
-synchronizer output, so no transfer completes in a cycle in which that
-domain's reset is asserted. The only flip-flops outside the scan chains are the
+The clocks are asynchronous. ``core_rst_n`` and ``fabric_rst_n`` are active
+low and independent. ``core_rst_n`` is asynchronous. ``fabric_rst_n`` is the
+AHB-Lite reset: it is asserted asynchronously and released within the AHB-Lite
+input budget after a rising edge of ``fabric_clk``. Each level synchronizes
+each raw reset with its own ``reset_sync``: assertion is asynchronous, and
+release follows two rising edges of that domain's clock. All other flip-flops
+take a synchronous reset from the synchronizer output, because the kit has no
+scan flip-flop with an asynchronous reset. Every valid and ready output of both
+levels is gated by the asynchronously asserted synchronizer output, so no
+transfer completes in a cycle in which that domain's reset is asserted.
+``ahb_hreadyout`` is high whenever no transfer to the block is in its data
+phase, so it is high during a fabric reset (see AHB-Lite). The only flip-flops outside the scan chains are the
 synchronizer stages and the AHB address-phase valid flag (see AHB-Lite).
 
 Two modes are defined. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
@@ -112,7 +115,7 @@ average ``A`` and DRAM flag ``F`` is decided by these steps, in order:
    if ``W >= M`` the product ``P.slope * (W - M)`` is compared with the low
    16 bits of the LFSR, ``R``. If the product is greater than ``R``, the packet
    is marked when ``P.ecn`` and the descriptor's ``ect`` are both 1, and
-   dropped with reason 2 otherwise. In release 1.3.1 the step applies only
+   dropped with reason 2 otherwise. From release 1.3.1 on, the step applies only
    when ``D >> 11``, the sample that the average takes, is also at least
    ``M`` (bits 23:16 of ``D`` at least ``P.wred_min``). Below that depth no
    packet is dropped with reason 2 or marked.
@@ -355,7 +358,8 @@ cycles of the slower clock.
 
 ``POOL_LEVEL`` reads go the other way: the bridge asks the core domain for a
 snapshot of the counter, taken in the core cycle in which the request is seen,
-and the read's data phase waits until it arrives.
+and the read's data phase waits until it arrives. The snapshot register has no
+reset, so a core reset can't change it while the fabric side takes it.
 
 Profile commit
 ~~~~~~~~~~~~~~
@@ -415,11 +419,17 @@ be taken as a commit or a configuration write.
 AHB-Lite
 ~~~~~~~~
 
-The address phase is captured by flip-flops without reset, and its valid flag
-is cleared asynchronously by ``fabric_rst_n``. A transfer presented in the
-first cycle after ``fabric_rst_n`` rises is therefore taken, and its data phase
-is extended with ``ahb_hreadyout`` low until the register logic leaves reset.
-A transfer whose data phase was under way when the reset fell is dropped.
+``fabric_rst_n`` is the block's AHB-Lite reset (HRESETn), so the bus master
+presents only IDLE transfers to the block while it is low. The address phase
+is captured by flip-flops without reset, and its valid flag is cleared
+asynchronously by ``fabric_rst_n``. ``ahb_hreadyout`` is high while that flag
+is clear, so it is high during the reset, and IDLE and BUSY transfers get a
+zero-wait OKAY response, also in the cycles after the release. A transfer
+presented in the first cycle after ``fabric_rst_n`` rises is taken, and its
+data phase is extended with ``ahb_hreadyout`` low until the register logic
+leaves reset. Because the raw reset clears the flag directly, its release is
+timed against ``fabric_clk`` like an AHB-Lite input. A transfer whose data
+phase was under way when the reset fell is dropped.
 
 Latency and throughput
 ----------------------
