@@ -246,8 +246,12 @@ Sign-off times without them.
        timing views)
      - As for the partition, the core reset and the fabric reset's
        assertion are asynchronous, so the view carries no arc from them. The
-       fabric reset's release into the fabric clock keeps its check, so the
-       chip times it against its 500 ps budget.
+       fabric reset's release into the fabric clock keeps its check: the
+       model writer leaves recovery and removal out, so the view script adds
+       them as two scalar arcs against ``fabric_clk``, taken from the flat
+       layout with the chip's driver slew at the clock port, and the chip
+       times the release against its 500 ps budget. The view check holds
+       them within 5 ps of the flat layout, as every other port.
 
 Multicycle paths
 ----------------

@@ -9,16 +9,18 @@ proc progress {text} {
   puts [format "progress: %s %s, %s (%d s)" $role $corner $text [expr {[clock seconds] - $started}]]
 }
 
-# Port groups, in report order. Clocks and raw resets are not compared: the
-# view has no arcs from the resets, which are false paths in its constraints.
+# Port groups, in report order. Clocks and the core reset are not compared:
+# the view has no arcs from the core reset, which is a false path in its
+# constraints. The fabric reset's release is timed against fabric_clk.
 set groups {
   descriptors {^p\d+_(enq|deq)_}
   admission {^p\d+_adm_}
   "flow status" {^fs_}
   AHB {^ahb_}
+  "fabric reset" {^fabric_rst_n$}
   scan {^(scan_in|scan_out|scan_en|test_mode)(\[|$)}
 }
-set skipped {core_clk fabric_clk core_rst_n fabric_rst_n}
+set skipped {core_clk fabric_clk core_rst_n}
 proc port_group {name} {
   global groups skipped
   dict for {group pattern} $groups {
