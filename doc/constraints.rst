@@ -170,8 +170,8 @@ but the shift-period bound takes precedence. The sign-off runs of record count
        ``-ignore_clock_latency``, and ``set_false_path -hold``, from the
        falling edge of ``fabric_rst_n``
      - both
-     - 4: the partitions' ``fabric_rst_n`` pins, whose timing views check
-       the assertion
+     - 4: the partitions' ``fabric_rst_n`` pins, where the bound ends,
+       because the partitions' views have no check there
      - The AHB-Lite reset may be asserted asynchronously, and each partition
        takes it at its own synchronizer (reset scheme of the partition's
        crossing check). The bound counts from the port, so it holds the path

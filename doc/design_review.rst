@@ -110,3 +110,34 @@ the structure and scan checks.
             never made.                                            ``rtl/`` and the flow as they are and applies its      equal the sign-off of record's byte for
                                                                    patches to a copy.                                     byte (run r24)
 == ======== ====================================================== ====================================================== ==========================================
+
+Reset and AHB-Lite change
+-------------------------
+
+Release 1.3.2 makes ``fabric_rst_n`` the AHB-Lite reset, released
+synchronously and timed at the address-phase flag, keeps ``ahb_hreadyout``
+high outside a data phase, gives the pool-level snapshot no reset and starts
+the arbiter with an enqueue. The change was reviewed in the same way, by
+reading only.
+
+== ======== ====================================================== ====================================================== ==========================================
+#  Severity Failing case                                           Fix                                                    Covered by
+== ======== ====================================================== ====================================================== ==========================================
+22 medium   ``fabric_rst_n`` falls in a read's data phase: the     ``fabric_rst_n`` resets the AHB-Lite master and the    Integration notes (Resets), the
+            flag clears at once, ``ahb_hreadyout`` rises and the   interconnect with the block; a cut transfer is dropped specification (AHB-Lite) and the interface
+            next edge shows OKAY with stale data to a master that  and no master takes its response. This replaces row    (Register map); row 7's gating holds for
+            is not in reset. The specification still said that     7's gating of ``ahb_hreadyout``.                       every valid and ready output
+            ``ahb_hreadyout`` is gated by the reset.
+23 medium   The release window was given from the clock edge at    The window counts from the mean ``fabric_clk`` arrival Integration notes (Resets); the view
+            the pin, while sign-off counts the budget from the     at the registers, as for every AHB-Lite input; the     check's fabric reset group (run r29:
+            mean clock arrival at the registers and the views      notes give the views' arcs per corner and ask for a    within 3.1 and 4.5 ps at SS)
+            carry arcs: a release 100 ps after the pin edge met    release from a flip-flop on the chip's tree.
+            the notes and failed the views' removal at SS.
+24 medium   The testbench passed the RTL without the mends: no     The testbench checks ``ahb_hreadyout`` in and after a  The runs named in the verification
+            check of ``ahb_hreadyout`` in a fabric reset, of the   fabric reset, each pipe's first result after every     document, each seen to fail on the RTL
+            first pick after a core reset, or of a core reset      core reset, and a core reset swept over a pool-level   without its mend
+            during a pool-level read.                              read with the snapshot assertion.
+25 low      The integration notes gave no reset width, no wait     The notes give the width; the first transfer waits one Integration notes and interface
+            count for the first transfer after the release, and a  cycle more; the view check's bound of 5 ps is stated
+            view agreement of 1 ps.                                with the figures of run r29.
+== ======== ====================================================== ====================================================== ==========================================

@@ -20,17 +20,23 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low, and may be asserted alone or
-together. Each is synchronized inside the block. ``core_rst_n`` is
-asynchronous.
+together. Each is synchronized inside the block, and each must be held for at
+least two cycles of the slower clock. ``core_rst_n`` is asynchronous.
 
-``fabric_rst_n`` is the block's AHB-Lite reset (HRESETn). It may be asserted at
-any time, but it must be released synchronously, at most 500 ps after a rising
-edge of ``fabric_clk`` at the block's pin, like the other AHB-Lite inputs,
-because it clears the address-phase flag directly. The hand-off timing views
-carry this as a recovery and removal check at ``fabric_rst_n`` against
-``fabric_clk``. While ``fabric_rst_n`` is low the bus master must present only
-IDLE transfers to the block, and ``ahb_hreadyout`` stays high, so an
-interconnect that routes it is not stalled.
+``fabric_rst_n`` is the AHB-Lite reset (HRESETn) of the block and of the bus
+that serves it: the AHB-Lite master and the interconnect must be reset by the
+same signal. It may be asserted at any time. A transfer in its address or data
+phase when it falls is dropped, and no master sees its response, because the
+master is in reset too. While ``fabric_rst_n`` is low the master presents only
+IDLE transfers, and ``ahb_hreadyout`` stays high. The release must be
+synchronous to ``fabric_clk``, because the raw reset clears the address-phase
+flag directly. It is timed like the other AHB-Lite inputs: no earlier than the
+block's mean ``fabric_clk`` arrival at its registers and at most 500 ps after
+it (Hawkbit-VOQ constraints, Port budgets). Release it from a flip-flop on the
+chip's ``fabric_clk`` tree, and time it with the hand-off timing views, which
+carry the release as recovery and removal arcs at ``fabric_rst_n`` against
+``fabric_clk`` (run r29: recovery 155.3 ps and removal 209.1 ps at SS, 53.7
+and 114.0 ps at FF, from the clock's edge at the pin).
 
 The flow-status receiver must be reset by the same ``core_rst_n`` as the block.
 After a core reset the block assumes ``FS_CREDITS`` credits and sends the status
@@ -42,9 +48,9 @@ pipes may hold different profiles in that row until then, and the staging
 registers keep the profile.
 
 A transfer presented in the first cycle after ``fabric_rst_n`` rises is taken
-and waits, with ``ahb_hreadyout`` low, until the block's register logic leaves
-reset. IDLE and BUSY transfers get a zero-wait OKAY response then as at any
-other time.
+and waits one cycle more than at other times, with ``ahb_hreadyout`` low, until
+the block's register logic leaves reset. IDLE and BUSY transfers get a
+zero-wait OKAY response then as at any other time.
 
 Start-up
 --------
@@ -105,61 +111,31 @@ which leaves more than 4.5 ns of the shift period. The constraints document
 Base layers and spare cells
 ---------------------------
 
-The finished layouts of release 1.3 are the base layers of later releases.
-A later change of function is made in the metal and via layers alone, on
-spare cells that both levels carry (Hawkbit-VOQ specification, Spare cells),
-so the masks below the first metal stay as release 1.3 made them. The base is
-what ``make`` builds from the release commit: a fresh checkout with an empty
-build folder rebuilds the DEF and GDS of both levels byte for byte, so no
-database is kept outside the repository. A change keeps ``rtl/`` and the
-flow of release 1.3 as they are. It is a script on the base's database,
-with any change to the RTL, the reference model or the testbench as a patch
-that make applies to a copy, and it is signed off in its own configuration
-against the base.
+Both levels carry spare cells in their base layers (Hawkbit-VOQ
+specification, Spare cells), so that a later change of function can be made
+in the metal and via layers alone, with the masks below the first metal kept.
+The base is what ``make`` builds from the release commit: a fresh checkout
+with an empty build folder rebuilds the DEF and GDS of both levels byte for
+byte, so no database is kept outside the repository. ``make spare-cells``
+lists the groups, their cells and places, and which spares are free. The
+spare flip-flops sit in the scan chains, so the chain lengths count them, and
+each test pattern shifts through them.
 
-``make spare-cells`` lists the groups, their cells and places, and which
-spares are free. The spare flip-flops sit in the scan chains, so the chain
-lengths count them, and each test pattern shifts through them.
-
-Release 1.3.1 is such a change. Its list of gates on spare cells stands in
-``eco/release_1.3.1/`` beside the patches of its RTL, reference model and
-testbench. ``make metal-signoff`` rebuilds release 1.3's layouts where they
-are missing, applies the lists with ``flow/metal_change.tcl``, which connects
-free spares and reroutes only the nets that it touches, and signs both levels
-of the change off in their own configurations (``signoff/voq_pipe_1_3_1.toml``
-and ``signoff/voq_engine_1_3_1.toml``). These compare the changed layouts
-with the base's finished DEF (``frozen``: the same cells in the same places,
-ports, pins and outline, and the layers that the change leaves alone), prove
-them equal to the patched RTL's synthesis, and run the patched testbench on
-their netlists. The project's own checks then run on the changed layouts, and
-the mask list closes the run. ``make metal-handoff`` writes the change's
-hand-off views under ``build/release_1.3.1/handoff``. The partition's change
-serves all four instances, which share its layout.
-
-``make mask-list`` lists the masks that a change needs. For each level it
-compares the base GDS with the changed GDS layer by layer, over the level's
-top cell flattened through the partition and the standard cells, and writes
-``doc/mask_list_pipe.inc`` and ``doc/mask_list_top.inc`` for the change's
-release note. The files are given by ``BASE_GDS_pipe``, ``CHANGED_GDS_pipe``,
-``BASE_GDS_top`` and ``CHANGED_GDS_top`` (by default ``build/LEVEL/final.gds``
-and ``build/LEVEL/metal/final.gds``). A layer differs where the exclusive or of
-its shapes has an area, or where a label is added, removed, renamed or moved.
-Label size and orientation are not compared, because they print nothing and
-LVS reads only the text and its place. Pin and label datatypes belong to their
-metal, so a moved M5 label puts M5 in the list.
-
-The check fails when any layer below M1 differs. V0, the front-end layers and
-the marker layers (boundary, threshold and SRAM markers, die area and placement
-blockages) all count as base layers. It also fails when a file can't be read,
-when either file lacks the top cell, when a layer has no name, and when the
-changed file equals the base. The names come from the kit's layer properties.
-The make include names the die area and the placement blockages, which the GDS
-merge writes on the first free layer numbers (31/0, and 32/0 at the top).
-``make mask-list-fails`` runs the check on bad copies of the partition's base.
-
-A comparison of the top takes about half a minute. The two files are first
-compared cell by cell, and a layer is flattened only where a cell that holds
-it differs, so an unchanged layer costs a fraction of a second.
+Release 1.3.2 is a full-layer revision with release 1.3's outline, pins and
+power grid, so its layouts are the base of any later metal change. Release
+1.3.1 was a metal change on release 1.3's base layers. Its lists of gates on
+spare cells and the patches of its RTL, reference model and testbench stand
+in ``eco/release_1.3.1/``, its configurations in
+``signoff/voq_pipe_1_3_1.toml`` and ``signoff/voq_engine_1_3_1.toml``, and
+its stage and make rules in ``flow/metal_change.tcl``,
+``scripts/metal_change.mk``, ``scripts/release_1_3_1.mk`` and
+``scripts/mask_list.mk``. The Makefile of release 1.3.2 no longer includes
+them. They run at commit 7589107, where ``make metal-signoff`` rebuilds
+release 1.3's layouts, applies the lists, signs both changed levels off
+against the base (``frozen``: the same cells in the same places, ports, pins
+and outline, and the layers that the change leaves alone), and ``make
+mask-list`` lists the masks that differ (V1 to M6 in the partition, V1 to M7
+at the top, none below M1).
 
 Hand-off views
 --------------
@@ -189,5 +165,6 @@ View                          Contents
 The block's timing views carry no on-chip variation derate, so the chip
 applies its own derate to the block as to any other cell. They were checked
 against flat timing of the same layout at SS and FF, port group by port
-group, and agree within 1 ps. The timing report, the IR report and the virus
+group, and agree within 5 ps: within 0.7 ps at the signal ports and 4.5 ps
+at the fabric reset's release arcs in run r29. The timing report, the IR report and the virus
 activity report go along in ``docs/``.

@@ -157,7 +157,10 @@ specification, Configuration). A read of ``PROF_COMMIT`` returns 0 with OKAY.
 IDLE and BUSY transfers get a zero-wait OKAY response, also in the cycles after
 a fabric reset, and ``ahb_hreadyout`` is high while ``fabric_rst_n`` is low. A
 transfer presented in the first cycle after ``fabric_rst_n`` rises is taken
-and waits until the register logic leaves reset.
+and waits one cycle more than at other times, until the register logic leaves
+reset. ``fabric_rst_n`` also resets the AHB-Lite master and interconnect (see
+the integration notes, Resets), so a transfer cut by it gets no response that a
+master takes.
 
 =========== ================= ====== =========== ==================================================
 Offset      Name              Access Reset       Description

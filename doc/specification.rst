@@ -56,7 +56,8 @@ scan flip-flop with an asynchronous reset. Every valid and ready output of both
 levels is gated by the asynchronously asserted synchronizer output, so no
 transfer completes in a cycle in which that domain's reset is asserted.
 ``ahb_hreadyout`` is high whenever no transfer to the block is in its data
-phase, so it is high during a fabric reset (see AHB-Lite). The only flip-flops outside the scan chains are the
+phase, so it is high during a fabric reset, in which the AHB-Lite master is
+reset too and presents no transfer (see AHB-Lite). The only flip-flops outside the scan chains are the
 synchronizer stages and the AHB address-phase valid flag (see AHB-Lite).
 
 Two modes are defined. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
@@ -419,8 +420,8 @@ be taken as a commit or a configuration write.
 AHB-Lite
 ~~~~~~~~
 
-``fabric_rst_n`` is the block's AHB-Lite reset (HRESETn), so the bus master
-presents only IDLE transfers to the block while it is low. The address phase
+``fabric_rst_n`` is the AHB-Lite reset (HRESETn) of the block, its master and
+the interconnect, so the master presents only IDLE transfers while it is low. The address phase
 is captured by flip-flops without reset, and its valid flag is cleared
 asynchronously by ``fabric_rst_n``. ``ahb_hreadyout`` is high while that flag
 is clear, so it is high during the reset, and IDLE and BUSY transfers get a
@@ -428,8 +429,10 @@ zero-wait OKAY response, also in the cycles after the release. A transfer
 presented in the first cycle after ``fabric_rst_n`` rises is taken, and its
 data phase is extended with ``ahb_hreadyout`` low until the register logic
 leaves reset. Because the raw reset clears the flag directly, its release is
-timed against ``fabric_clk`` like an AHB-Lite input. A transfer whose data
-phase was under way when the reset fell is dropped.
+timed against ``fabric_clk`` like an AHB-Lite input, and the first transfer
+after it waits one cycle more than at other times. A transfer whose data phase
+was under way when the reset fell is dropped: the flag clears at once and
+``ahb_hreadyout`` rises, but the master, in reset too, takes no response.
 
 Latency and throughput
 ----------------------
