@@ -220,18 +220,26 @@ proc spare_cell {name master x y} {
   return $inst
 }
 
-# Build each group in rows of about the group's width from its point, and
-# write the list
+# Build each group in rows of about the group's width, centred on its point
+# so that the reach counts from the group's middle, and write the list
 set report [open $reports/spare_groups.txt w]
 puts $report "group kind unit clock x_um y_um cells"
 set width_limit [expr {round($spare_group_width * $dbu)}]
 set number 0
 set spare_insts {}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
 foreach group $groups {
   lassign $group x y kind unit clock
-  set y [expr {$y - $row_height / 2}]
-  set x [expr {$x - $x % $site_width}]
+  set group_width 0
+  foreach {master count} [set spare_${kind}_group] {
+    incr group_width [expr {$count * [[$db findMaster $master] getWidth]}]
+  }
+  set group_rows [expr {($group_width + $width_limit - 1) / $width_limit}]
+  set x [expr {max([$core xMin], min($x - $width_limit / 2, [$core xMax] - $width_limit))}]
+  set y [expr {$y - $row_height / 2 - ($group_rows / 2) * $row_height}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $group_rows * $row_height))}]
+  set x [expr {$x - ($x - [$core xMin]) % $site_width}]
   set prefix [format spare_%02d $number]
   set low [spare_cell ${prefix}_tielo $spare_tie_low $x $y]
   set high [spare_cell ${prefix}_tiehi $spare_tie_high [expr {$x + [[$low getMaster] getWidth]}] $y]
