@@ -546,6 +546,7 @@ top-ir: top-bumps $(BUILD)/pipe/reports/ir_power.txt $(BUILD)/top/$(IR_STAGE).od
 
 # Scan shift and reset simulations
 include scripts/checks.mk
+include scripts/pool_sizes.mk
 
 # Synthesized cells by unit
 include tools/unit_cells.mk

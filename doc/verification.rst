@@ -23,7 +23,23 @@ Runs
 The testbench has twelve runs, each chosen by its plusargs entry. Every run
 starts from both resets, writes all 32 profiles, and checks every result,
 every cell's format and credit, and every AHB-Lite response as it goes. A run
-passes when its last line is ``BENCH PASS``. The table gives what each run adds.
+passes when its last line is ``BENCH PASS``.
+
+The testbench and the model take the pool count from ``POOL_COUNT`` in
+``voq_pkg``. At bring-up every run reads ``POOL_LIMIT[0]`` to
+``POOL_LIMIT[32]`` and fails unless exactly the package's pools answer OKAY
+with 0xFFFFFFFF. While ``fabric_rst_n`` is low the testbench presents only
+IDLE, with ``ahb_hsel`` high or low, and checks at every ``fabric_clk`` edge
+that ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. It releases
+``fabric_rst_n`` 0.06 to 0.44 ns after a ``fabric_clk`` edge, within the
+input budget, and from then on expects ``ahb_hreadyout`` high whenever no
+transfer to the block is in its data phase. At bring-up it presents IDLE,
+BUSY and IDLE with ``ahb_hsel`` high in the first three cycles after the
+release, and each must get a zero-wait OKAY in its own cycle. A NONSEQ
+transfer presented in the first cycle after the release must wait exactly
+one cycle more than at other times: one wait state for a write that the
+bridge does not hold back, two for a read. The table gives what each run
+adds.
 
 ================================= ========================================== ==========================================
 Run                               Drives                                     Checks
@@ -44,20 +60,27 @@ Run                               Drives                                     Che
 ``+test=config +seed=6``          profile commits, pool limits and           each decision inside its stated window,
                                   watermark writes in traffic                flow status converged after watermarks
                                                                              are lowered in traffic
-``+test=directed +seed=7``        register, pool, deep-queue, latency,       reset values, ERROR responses, pool
-                                  packer and watermark cases, a pool limit   threshold and feedback latency of 7
-                                  written ahead of 80 reads back to back,    cycles, a bridged write in use within
-                                  then register checks in traffic            its window under back-to-back reads,
-                                                                             13-cycle latency of an uncontended
-                                                                             change, cell sizes, each watermark
-                                                                             register's effect
+``+test=directed +seed=7``        register, pool, deep-queue, latency,       reset values, every ``POOL_LIMIT``
+                                  packer and watermark cases, a pool limit   written and read back, every
+                                  written ahead of 80 reads back to back,    ``POOL_LEVEL`` read, ERROR just above
+                                  then register checks in traffic            the last pool, pool threshold and
+                                                                             feedback latency of 7 cycles in the
+                                                                             highest pool, a bridged write in use
+                                                                             within its window under back-to-back
+                                                                             reads, 13-cycle latency of an
+                                                                             uncontended change, cell sizes, each
+                                                                             watermark register's effect
 ``+test=core_reset +seed=8``      four core resets in traffic, 1 to 40       no valid or ready in reset, no descriptor
                                   cycles long, an access in the first cycle  ready before the clear, ``FS_CREDITS``
-                                  after                                      credits, statuses zero until the first
-                                                                             descriptor
-``+test=fabric_reset +seed=9``    three fabric resets over a changed         registers back to reset values, staging
+                                  after, an enqueue and a dequeue at one     credits, statuses zero until the first
+                                  edge after every reset, 26 pool-level      descriptor, the enqueue issued first
+                                  reads cut by a core reset                  after every reset, each cut read the
+                                                                             count before or after the reset
+``+test=fabric_reset +seed=9``    five fabric resets over a changed          registers back to reset values, staging
                                   configuration, two of them in a write's    kept, no false commit, a cut commit whole,
-                                  data phase and one during a commit         a write in the first cycle after taken
+                                  data phase and one during a commit, then   a transfer in the first cycle after
+                                  BUSY, IDLE and BUSY in the first three     taken with exactly one more wait state,
+                                  cycles after the last                      zero-wait OKAY for IDLE and BUSY
 ``+test=flood +seed=10``          every operation changing a status, bursts  4 updates per cycle, deferred and lost
                                   of four events a cycle into one bank,      events reach the fabric, 256 VOQs of each
                                   lone lost events (see below), ``WM1``      pipe each the only lost event of its pipe
@@ -75,6 +98,56 @@ Run                               Drives                                     Che
 
 The directed run prints ``FIGURE latency_cycles``, and the virus run prints
 ``FIGURE updates_per_cycle`` and the start and end of its window.
+
+Reset cases
+-----------
+
+The arbiter takes an enqueue first when both input buffers hold a
+descriptor at its first pick after a core reset (Pipe operation). The
+testbench checks this at the first result of every pipe after every core
+reset: when the oldest enqueue and the oldest dequeue completed their
+handshakes at the same edge, the enqueue's result must come first. The core
+reset run makes the case on every pipe after its first reset (an enqueue on
+VOQ 449 of 1,885 bytes on profile 12 and a dequeue of VOQ 450, offered at one
+edge with ``enq_ready`` and ``deq_ready`` high) and after each of its four
+later resets, where both descriptors wait while ready is low. It fails unless
+every pipe saw the case after all five.
+
+A ``POOL_LEVEL`` read returns the counter at one core cycle of its data
+phase, and a core reset during the read gives the count before the reset or
+the count after it (Pool level read during a core reset). At the end of the
+core reset run, with the descriptors stopped, the testbench raises pool 0 by
+six DRAM enqueues of 16,383 bytes (98,298 bytes, 0x17FFA, after a core reset),
+starts a read of ``POOL_LEVEL[0]`` and asserts ``core_rst_n`` 0 to 25 fabric
+cycles into its data phase, at a random core phase, for 2 to 4 core cycles.
+Each of the 26 reads must end OKAY with the count before the reset or 0. The
+run fails unless both outcomes occur, so that the offsets cross the cycle in
+which the read takes its count. The assertion ``level_data_held`` in
+``cfg_bridge`` checks meanwhile that the snapshot holds for the two fabric
+edges before the fabric side takes it.
+
+Pool counts
+-----------
+
+The sign-off testbench runs at the package's pool count, 20. ``make
+bench-pool-sizes`` (``scripts/pool_sizes``) copies ``rtl/`` into
+``build/pool_sizes``, sets ``POOL_COUNT`` to 32 and to 16 in each copy's
+``voq_pkg``, and runs the directed run on each in the simulator. At each
+size that run writes and reads back every ``POOL_LIMIT``, reads every
+``POOL_LEVEL`` with OKAY, fills the highest pool to its threshold and
+measures its feedback latency, and gets ERROR from ``POOL_LIMIT`` and
+``POOL_LEVEL`` just above the last pool (0x180 and 0x280 at 32 pools). The
+script prints each size's result and exits 1 when either run fails.
+``POOL_SIZES`` and ``BENCH_PLUSARGS`` choose other sizes and another run. At
+32 pools the deep-queue case fills each pool with 71 packets, fewer than its
+limit of 1,500,000 bytes needs, so the limited pool gets half of the bytes
+that it receives instead.
+
+``make bench-pool-sizes-fails`` runs the script at 32 pools on a copy whose
+decode compares the pool index in five bits (``5'(POOL_COUNT)``, which is 0
+at 32), and passes only when the run fails with::
+
+    ERROR [directed core 557 fabric 445] POOL_LIMIT[0] read ended with ERROR, POOL_COUNT is 32
 
 Lone lost events
 ----------------
@@ -143,6 +216,12 @@ the command:
   inverted or stuck bit or a lost reset, and runs the testbench on each. At
   least 85% of the first draw and 70% of the second must make a run fail or
   hang.
+
+With the reset cases and the pool checks above, the twelve runs took 24.0 s
+on the RTL in the top's bench check and 18.2 s in the partition's, run one
+after the other while the machine was also running a layout flow with eight
+threads. The longest runs were flood (5.1 s at the top), fabric reset (2.5
+s), directed (2.4 s) and core reset (2.3 s).
 
 In run r20 (release 1.2) the twelve runs took 22.5 s on the RTL in the
 partition's run and 21.7 s in the top's, every run passed on the synthesized
