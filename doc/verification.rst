@@ -257,7 +257,16 @@ partition  r20           30 of 30 caught (100%)  17 of 20 caught (85%)   3
 partition  r23           30 of 30 caught (100%)  18 of 20 caught (90%)   2
 top        r20           29 of 30 caught (96.7%) 18 of 20 caught (90%)   3
 top        r23           29 of 30 caught (96.7%) 18 of 20 caught (90%)   3
+partition  r29           30 of 30 caught (100%)  18 of 20 caught (90%)   2
+top        r29           29 of 30 caught (96.7%) 17 of 20 caught (85%)   4
 ========== ============= ======================= ======================= =========
+
+Release 1.3.2 (run r29) draws one new mutant at the top that survives, 109 in
+``status_bank``: ``update_write_q`` held at 1. The memory write is still gated
+by ``update_valid_q``, so the mutant adds writes only for a refresh of a dirty
+destination, which has no event enables and writes back the row that it read,
+forwarding included. The table's content never changes, so no port can show
+it. It costs power only.
 
 The bars are 85% and 70%. The partition's mutants lie in pipe 0. The top
 draws from the whole design, pipes included, and one of its draws was replaced
