@@ -1,6 +1,46 @@
 Hawkbit-VOQ release notes
 =========================
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 is a full-layer revision of release 1.3.1 that mends five
+faults. It keeps release 1.3's outline, pins, pin order, bump array and power
+grid, so it drops into the same place, and it carries release 1.3.1's WRED
+rule in its RTL. Its layouts are new at every layer.
+
+What you see change:
+
+- After a core reset, when both input buffers of a pipe hold a descriptor at
+  the arbiter's first pick, the enqueue is issued first, as the specification
+  (Pipe operation) states. Release 1.3.1 issued the dequeue first.
+- ``ahb_hreadyout`` is high while no transfer to the block is in its data
+  phase: during a fabric reset, and for IDLE and BUSY transfers in the cycles
+  after it, which get a zero-wait OKAY. Release 1.3.1 held it low for the
+  whole reset and at the first two edges after it.
+- ``fabric_rst_n`` is the AHB-Lite reset (HRESETn) of the block, its master
+  and the interconnect. It is asserted asynchronously and must be released
+  within the AHB-Lite input budget after a ``fabric_clk`` edge, which sign-off
+  times as recovery and removal at the address-phase flag. The top's timing
+  views carry the release as recovery and removal arcs at ``fabric_rst_n``
+  (Hawkbit-VOQ integration notes, Resets). A transfer presented in the first
+  cycle after the release is taken in every case that the notes allow, and
+  waits one cycle more than at other times.
+- With ``POOL_COUNT`` at 32, ``POOL_LIMIT`` and ``POOL_LEVEL`` answer for all 32
+  pools. Release 1.3.1's decode answered ERROR for every pool at 32 pools (the
+  released block is built at 20, where it worked).
+- A ``POOL_LEVEL`` read that a core reset cuts returns the count before the
+  reset or a count after it, never a mix of bits: the snapshot register has no
+  reset.
+- The ``ID`` register reads 0x564F5103.
+
+Scripts and patches of release 1.3.1's metal change (``eco/release_1.3.1/``,
+``flow/metal_change.tcl``, ``scripts/metal_change.mk``,
+``scripts/release_1_3_1.mk``, ``scripts/mask_list.mk`` and the two
+``signoff/*_1_3_1.toml`` configurations) stay in the tree, outside the
+Makefile and CI. They run at commit 7589107, where ``make signoff`` rebuilds
+release 1.3 and ``make metal-signoff`` release 1.3.1.
+
 Release 1.3.1
 -------------
 

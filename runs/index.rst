@@ -68,6 +68,8 @@ r28  voq_pipe     release      7589107 (1.3)     +53.2        0          +7.1   
 r28  voq_engine   release      7589107 (1.3)     +62.8        0          +6.9       0         0     240.2 x 198.7
 r28  voq_pipe     release      7589107 (1.3.1)   +53.1        0          +7.1       0         0     109.3 x 73.4
 r28  voq_engine   release      7589107 (1.3.1)   +62.8        0          +6.9       0         0     240.2 x 198.7
+r29  voq_pipe     make signoff 407d135 (1.3.2)   +50.9        0          +8.0       0         0     109.3 x 73.4
+r29  voq_engine   make signoff 407d135 (1.3.2)   +40.3        0          +7.6       0         0     240.2 x 198.7
 ==== ============ ============ ================= ============ ========== ========== ========= ===== ================
 
 Run r05 is at the commit that sets ``POOL_COUNT`` to 20. Rows marked with a

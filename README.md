@@ -21,34 +21,31 @@ report are `doc/timing_report.rst`, `doc/ir_report.rst` and
 
 ## Targets
 
-Figures come from the sign-off runs of record of release 1.3.1 (run r26,
-`make metal-signoff SIGNOFF_FLAGS=--record` at commit 60309a1, the change in
-metal on release 1.3's layouts) and, where the change cannot move them, of
-release 1.3 (run r23, `make signoff SIGNOFF_FLAGS=--record` at commit
-c309635), each with the project's own checks in the same call. The release
-run of both releases (run r28, a fresh clone of commit 7589107) rebuilt the
-same layouts byte for byte and gave the same figures. "Flat" means both
-levels' routed netlists and parasitics timed as one.
+Figures come from the sign-off run of record of release 1.3.2 (run r29,
+`make signoff SIGNOFF_FLAGS=--record` at commit 407d135, with the project's
+own checks in the same call),
+except where a row names an earlier run. "Flat" means both levels' routed
+netlists and parasitics timed as one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 4.0 updates per cycle | 4.0 | virus run, r26 |
-| Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench, r26 |
+| Throughput | at least 4.0 updates per cycle | 4.0 | virus run, r29 |
+| Latency, enqueue to flow-status cell | at most 15 cycles | 13 | testbench, r29 |
 | Power virus | all pipes busy, descriptors toggling, every VOQ across watermarks, every memory's ports active | every pipe busy in every cycle; VOQs across `WM1`, `WM2`, `WM3` both ways 100%, 99.6%, 88%; status table, packer and flow-status port active (1,290 cells in 6,450 cycles); an AHB-Lite transfer in every fabric cycle | virus run, r14 (the same run in r26) |
-| Core clock, 1.0 GHz, setup uncertainty 30 ps | met at SS | pipe +53.1 ps, top +62.8 ps (sign-off); flat +50.2 ps | r26 |
-| Fabric clock, 800 MHz, setup uncertainty 38 ps | met at SS | flat +108.0 ps | r26 |
-| Hold, uncertainty 8 ps | met at SS and FF | pipe +7.1 ps, top +6.9 ps (sign-off, FF); flat +6.8 ps | r26 |
+| Core clock, 1.0 GHz, setup uncertainty 30 ps | met at SS | pipe +50.9 ps, top +40.3 ps (sign-off); flat +34.9 ps | r29 |
+| Fabric clock, 800 MHz, setup uncertainty 38 ps | met at SS | flat +94.1 ps | r29 |
+| Hold, uncertainty 8 ps | met at SS and FF | pipe +8.0 ps, top +7.6 ps (sign-off, FF); flat +8.4 ps | r29 |
 | Scan shift, 100 MHz, `scan_en` timed | met at SS, TT, FF | flat `scan_en` setup +4,558.1 ps, hold +38.1 ps | r26 |
-| Insertion delay | at most 595 ps flat | 390.2 ps core, 327.9 ps fabric | r26 |
-| Skew | at most 100 ps flat | 47.6 ps core, 31.9 ps fabric | r26 |
+| Insertion delay | at most 595 ps flat | 393.1 ps core, 292.1 ps fabric | r29 |
+| Skew | at most 100 ps flat | 51.3 ps core, 29.8 ps fabric | r29 |
 | SLVT share | at most 28% of cells | 1.0% partition, 1.9% top, 1.2% block | r26 |
-| Power at virus activity | estimate | 90.30 mW partition, 387.03 mW block (about 179.5 mW at the specification's memory figures alone) | r26 |
-| Static IR at 1.25 times virus power, both levels | at most 3% per rail | VDD 2.27%, VSS 2.26% | r26 |
-| Static IR at virus power, partition | at most 0.6% | VDD 0.440%, VSS 0.431% | r26 |
-| Static IR at virus power, top | at most 1.8% | VDD 1.379%, VSS 1.375% | r26 |
-| Starting utilization | 52% | 51.8% partition | r23 |
-| Outline at RTL freeze | 8,030 and 47,740 um2 | 8,026.7 um2 partition, 47,731.0 um2 block | r26 |
-| DRC, LVS | none beyond a stock block's | 0 markers and clean at both levels | r26 |
+| Power at virus activity | estimate | 90.19 mW partition, 386.42 mW block | r29 |
+| Static IR at 1.25 times virus power, both levels | at most 3% per rail | VDD 2.27%, VSS 2.23% | r29 |
+| Static IR at virus power, partition | at most 0.6% | VDD 0.440%, VSS 0.431% | r29 |
+| Static IR at virus power, top | at most 1.8% | VDD 1.377%, VSS 1.351% | r29 |
+| Starting utilization | 52% | 51.8% partition, on release 1.3's outline | r29 |
+| Outline at RTL freeze | 8,030 and 47,740 um2 | 8,026.7 um2 partition, 47,731.0 um2 block (release 1.3's) | r29 |
+| DRC, LVS | none beyond a stock block's | clean at both levels | r29 |
 | Partition size | about 24,000 cells | 12,196 synthesized, 14,335 placed with 184 spares | r23 |
 | Top size | about 18,000 cells | 17,593 synthesized at 20 pools, 21,022 placed with 469 spares | r23 |
 | Spare cells (release 1.3) | about 1 to 2% of the cell area, no point more than about 30 um from a group | 1.06% partition, 1.71% top; 26.8 to 29.5 um and 27.9 to 29.2 um to a free cell of each type (a top flip-flop up to 99.9 um in the edge strip) | r23 |
@@ -64,6 +61,29 @@ own targets for the buffers that the flow adds, counted by `make cell-kinds`,
 and the spare row release 1.3's, measured by `make spare-cells`.
 
 ## Status
+
+This is release 1.3.2, a full-layer revision of release 1.3.1 on release
+1.3's outline, pins and power grid (release notes `doc/release.rst`). It
+mends five faults: the arbiter issues an enqueue first after a core reset;
+`ahb_hreadyout` is high in a fabric reset and for IDLE and BUSY transfers
+after it; `POOL_LIMIT` and `POOL_LEVEL` answer at `POOL_COUNT` 32; the
+release of `fabric_rst_n`, now the AHB-Lite reset released within 500 ps of a
+`fabric_clk` edge, is timed at the address-phase flag in sign-off and carried
+by the top's timing views as recovery and removal arcs; and the pool-level
+snapshot has no reset, so a core reset can't change it during a read. `ID`
+reads 0x564F5103. Run r29 rebuilt both levels and signed them off with
+`make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS for `voq_pipe` (29
+passed) and `voq_engine` (31 passed), and every own check passed. CI passed
+(10 of 10) in a fresh clone with an empty home at commit 407d135. Open: no
+release run from a fresh clone has been made of release 1.3.2 yet, and the
+hand-off views were checked (`make handoff-check`, within 4.5 ps) on the
+layout before the spare cells were centred, not on run r29's.
+
+Release 1.3.1's metal change (scripts and patches under `eco/release_1.3.1/`,
+`flow/metal_change.tcl`, `scripts/metal_change.mk`, `scripts/release_1_3_1.mk`,
+`scripts/mask_list.mk`, `signoff/*_1_3_1.toml`) is outside the Makefile and CI;
+`make signoff` and `make metal-signoff` of releases 1.3 and 1.3.1 run at
+commit 7589107. The sections below describe those releases as they were.
 
 This is release 1.3.1, commit a7e7b1d (release notes `doc/release.rst`,
 releases by commit in `runs/releases.rst`), a metal revision of release 1.3 (commit 7bf5ae3): WRED
@@ -257,7 +277,7 @@ Each own check has a `-fails` target that runs it on a broken input and
 passes only if the check fails there. `make hold-margin` sets the flow's hold
 slack beside the last sign-off run's on every endpoint, and `make
 top-paths-picture` draws the top's longest nets and worst setup paths.
-`make metal-signoff` makes release 1.3.1's change in metal and vias on
+At commit 7589107, `make metal-signoff` made release 1.3.1's change in metal and vias on
 release 1.3's layouts (the lists and patches under `eco/release_1.3.1/`),
 signs both changed levels off in their own configurations, runs the own
 checks on them and writes the mask list, the masks in which the change
