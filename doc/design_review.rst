@@ -129,8 +129,8 @@ reading only.
             is not in reset. The specification still said that     7's gating of ``ahb_hreadyout``.                       every valid and ready output
             ``ahb_hreadyout`` is gated by the reset.
 23 medium   The release window was given from the clock edge at    The window counts from the mean ``fabric_clk`` arrival Integration notes (Resets); the view
-            the pin, while sign-off counts the budget from the     at the registers, as for every AHB-Lite input; the     check's fabric reset group (run r29:
-            mean clock arrival at the registers and the views      notes give the views' arcs per corner and ask for a    within 3.1 and 4.5 ps at SS)
+            the pin, while sign-off counts the budget from the     at the registers, as for every AHB-Lite input; the     check's fabric reset group (within 3.1
+            mean clock arrival at the registers and the views      notes give the views' arcs per corner and ask for a    and 4.5 ps at SS, before the spare-cell change)
             carry arcs: a release 100 ps after the pin edge met    release from a flip-flop on the chip's tree.
             the notes and failed the views' removal at SS.
 24 medium   The testbench passed the RTL without the mends: no     The testbench checks ``ahb_hreadyout`` in and after a  The runs named in the verification
@@ -139,5 +139,6 @@ reading only.
             during a pool-level read.                              read with the snapshot assertion.
 25 low      The integration notes gave no reset width, no wait     The notes give the width; the first transfer waits one Integration notes and interface
             count for the first transfer after the release, and a  cycle more; the view check's bound of 5 ps is stated
-            view agreement of 1 ps.                                with the figures of run r29.
+            view agreement of 1 ps.                                with the figures of the layout before the spare-cell
+                                                                   change.
 == ======== ====================================================== ====================================================== ==========================================

@@ -35,8 +35,9 @@ block's mean ``fabric_clk`` arrival at its registers and at most 500 ps after
 it (Hawkbit-VOQ constraints, Port budgets). Release it from a flip-flop on the
 chip's ``fabric_clk`` tree, and time it with the hand-off timing views, which
 carry the release as recovery and removal arcs at ``fabric_rst_n`` against
-``fabric_clk`` (run r29: recovery 155.3 ps and removal 209.1 ps at SS, 53.7
-and 114.0 ps at FF, from the clock's edge at the pin).
+``fabric_clk`` (recovery 155.3 ps and removal 209.1 ps at SS, 53.7 and
+114.0 ps at FF, from the clock's edge at the pin, measured on the layout
+before the spare cells were centred, not on release 1.3.2's).
 
 The flow-status receiver must be reset by the same ``core_rst_n`` as the block.
 After a core reset the block assumes ``FS_CREDITS`` credits and sends the status
@@ -164,7 +165,8 @@ View                          Contents
 
 The block's timing views carry no on-chip variation derate, so the chip
 applies its own derate to the block as to any other cell. They were checked
-against flat timing of the same layout at SS and FF, port group by port
-group, and agree within 5 ps: within 0.7 ps at the signal ports and 4.5 ps
-at the fabric reset's release arcs in run r29. The timing report, the IR report and the virus
-activity report go along in ``docs/``.
+against flat timing at SS and FF, port group by port group, within 5 ps
+(0.7 ps at the signal ports, 4.5 ps at the fabric reset's release arcs) on
+the layout before the spare cells were centred, not on release 1.3.2's. The
+timing report, the IR report and the virus activity report go along in
+``docs/``.
