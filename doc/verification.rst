@@ -68,8 +68,11 @@ Run                               Drives                                     Che
                                                                              highest pool, a bridged write in use
                                                                              within its window under back-to-back
                                                                              reads, 13-cycle latency of an
-                                                                             uncontended change, cell sizes, each
-                                                                             watermark register's effect
+                                                                             uncontended change, cell sizes, a dirty
+                                                                             row in each of the 16 status-table
+                                                                             windows sent once and no other
+                                                                             destination, each watermark register's
+                                                                             effect
 ``+test=core_reset +seed=8``      four core resets in traffic, 1 to 40       no valid or ready in reset, no descriptor
                                   cycles long, an access in the first cycle  ready before the clear, ``FS_CREDITS``
                                   after, an enqueue and a dequeue at one     credits, statuses zero until the first
@@ -148,6 +151,40 @@ decode compares the pool index in five bits (``5'(POOL_COUNT)``, which is 0
 at 32), and passes only when the run fails with::
 
     ERROR [directed core 557 fabric 445] POOL_LIMIT[0] read ended with ERROR, POOL_COUNT is 32
+
+Dirty destinations
+------------------
+
+A status that finds the open cell full and no credit left marks its
+destination dirty, and the refresh later reads the lowest dirty row of the
+current 16-row window of its bank (Packer and credits). Where the window
+stands is free, so the order of these statuses is free too, but the
+destinations are not: with no other change going on, the statuses sent after
+the credits return must be the open cell's entries and each dirty destination
+once. A refresh that reads a lower row that is not dirty sends that row's
+unchanged status, which the fabric view cannot tell from a correct one.
+
+The directed run therefore has a phase right after the packer cases. It uses
+up the credits, fills the open cell with ten statuses from pipe 0 at one a
+cycle, and then sends one enqueue to a destination in each of the eight
+windows of both banks, at a row position of its own from 2 to 15 in each
+bank, shuffled by the seed. After the credits return and the view has
+converged, it fails on any destination sent that is neither in the full cell
+nor dirty, on a dirty destination in the first cell, and on any of the 26
+destinations not sent exactly once. At seed 7 the 26 statuses came in cells
+of 10, 10 and 6 entries, and the phase added 718 core cycles to the directed
+run (22,013 to 22,731), at commit 4befcbb.
+
+With ``ahead_first = i[3:1]`` for ``i[3:0]`` in ``status_bank``, a fault that
+every run had passed, the phase fails with ten extra destinations at seed 7::
+
+    ERROR [directed core 17508 fabric 13994] packer, dirty windows: destination 21 (bank 0 row 21) sent, neither in the full cell nor dirty
+
+It fails the same way at seeds 1, 2, 3 and 21. The phase does not reach a
+window with several dirty rows, a dirty row at position 0 or 1, a refresh
+that competes with events, a destination marked again in the cycle of its
+refresh, or the dirty rows that a core reset leaves. Since the order is
+free, it cannot see a refresh that comes late.
 
 Lone lost events
 ----------------

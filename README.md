@@ -148,6 +148,9 @@ Closed:
 - a lone lost event: 256 of the 1,024 VOQs of each pipe, eight in every
   window, are each the only event that their pipe loses, and reach the fabric
   through the pending bit and the refresh;
+- a dirty destination: the directed run makes one row dirty in each of the
+  16 status-table windows with no credit left, and fails on any other
+  destination sent and on any not sent exactly once (commit 4befcbb);
 - spare cells in both levels' base layers (184 in the partition, 469 at the
   top), with the spare flip-flops clocked from the tree and in their chains,
   and `make spare-cells`, which lists them and the largest distance to a free
@@ -210,6 +213,9 @@ Open and known weaknesses:
   461 of pipe 1) are not among them and survive (Hawkbit-VOQ verification,
   Mutants). The top's bench time on the RTL, 34.1 s in run r23 on a shared
   machine, leaves less margin under 40 s than the partition's 23.9 s;
+- the dirty-destination phase places one dirty row in each window, never in
+  a window's first two rows, and no refresh there competes with events
+  (Hawkbit-VOQ verification, Dirty destinations);
 - the top keeps 194 hold buffers, 138 more than release 1.2: the spare
   flip-flops change the register tree's sinks, and the buffers sit mostly on
   the status memories' write inputs and the admission data ports (run r23).
