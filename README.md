@@ -74,7 +74,7 @@ snapshot has no reset, so a core reset can't change it during a read. `ID`
 reads 0x564F5103. Run r29 rebuilt both levels and signed them off with
 `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS for `voq_pipe` (29
 passed) and `voq_engine` (31 passed), and every own check passed. CI passed
-(10 of 10) in a fresh clone with an empty home at commit 47ddbe4. Open: no
+(10 of 10) in a fresh clone with an empty home at commit a8fbba4. Open: no
 release run from a fresh clone has been made of release 1.3.2 yet, and the
 hand-off views were checked (`make handoff-check`, within 4.5 ps) on the
 layout before the spare cells were centred, not on run r29's.
